@@ -37,9 +37,8 @@ set_output_delay -clock host_clk -max 8.0 [get_ports {host_out_* irq}]
 set_output_delay -clock host_clk -min 0.0 [get_ports {host_out_* irq}]
 
 # Scan outputs
+# test_mode holds scan_out low in this mode, so no path reaches the ports.
 set_output_delay -clock core_clk 0.0 [get_ports scan_out[*]]
-# The tester reads scan_out only in scan_shift mode.
-set_false_path -to [get_ports scan_out[*]]
 
 # Reset
 # rst_n asserts asynchronously and every release passes a reset synchronizer,

@@ -60,7 +60,7 @@ Pins
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - core_clk
-     - Scan chain ends, used only in ``scan_shift``
+     - Scan chain ends, used only in ``scan_shift``. Each ``scan_out`` is low while ``test_mode`` is low
    * - ``scan_en``
      - in
      - static

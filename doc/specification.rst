@@ -314,6 +314,8 @@ periods and ``scan_en`` and ``test_mode`` are low. In ``scan_shift`` both clock
 pads are driven at 25 MHz (40 ns) from one tester waveform, ``scan_en`` and
 ``test_mode`` are high, and four balanced chains shift. A chain that passes from
 ``core_clk`` to ``host_clk`` registers does so once, through a lockup latch.
+Each chain ends in an AND gate with ``test_mode``, so the scan outputs are low
+in functional mode, whatever the last flop holds.
 
 The SRAM clock-to-output time is 5.25 to 5.31 ns at the slow corner, which leaves
 about 1.3 ns for wire and setup after derate and uncertainty. Every bank and
@@ -380,7 +382,13 @@ AFE 1 is mirrored, and its pads run in the reverse order, so that both
 The banks stand in two columns of four, lanes 0 to 3 on the west and 4 to 7 on
 the east. Every bank pin is on one long edge, so each pair of banks faces across
 its own lane channel (198 um), the read registers sit at the pins and a lane's
-update and multiply run along the channel. The adder tree's first level adds
+update and multiply run along the channel. Every lane has its own registers for
+the broadcast address, sign, step and window bits, and a multiplicand register
+of its own beside the multiplier, so that no bank pin or multiplier input is
+driven from across the core. These registers are kept through synthesis, which
+would otherwise merge the equal copies into one. The host read word is gathered
+from the eight banks in two register steps, one for each column and then one
+for the chip. The adder tree's first level adds
 the two lanes of a channel and its second the two channels of a column, so the
 tree can follow the columns toward the spine between them. The tree, the
 accumulator and the residual unit are not fenced, and the placer puts them

@@ -126,6 +126,8 @@ proc scan_pin_net {block iterm name} {
 # Stitch each chain from its scan_in pad to its scan_out pad
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set gate_master [$db findMaster sg13g2_and2_1]
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $listing "chain\tposition\tinstance\tcell\tclock"
 set index 0
@@ -171,6 +173,18 @@ foreach chain $chains {
     set previous $element
     incr position
   }
+
+  # Gate the chain's end with test_mode
+  # In functional mode the last flop may hold an unknown value (FIFO storage
+  # has no reset), so scan_out is forced low unless test_mode is set.
+  set last_inst [lindex [lindex $chain end] 1]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+  $gate setLocation {*}[$last_inst getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $link
+  [$gate findITerm B] connect $test_mode_net
+  set link [odb::dbNet_create $block scan_out_gate_${index}_x]
+  [$gate findITerm X] connect $link
 
   # Replace the tie on scan_out with the chain
   set out_pin [$out_pad findITerm c2p]

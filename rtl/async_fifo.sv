@@ -39,6 +39,8 @@ module async_fifo #(
   logic rd_available;
   logic rd_fetch;
   logic rd_take;
+  logic [ADDR_WIDTH-1:0] rd_index [2];
+  logic [WIDTH-1:0] rd_word [2];
 
   // Write side, full when the level reaches the depth
   assign wr_take = wr_en && !wr_level[ADDR_WIDTH];
@@ -118,9 +120,25 @@ module async_fifo #(
     end
   end
 
+  // Keep two copies of the read index, one for each half of the storage, to
+  // halve the fanout into the storage mux
+  (* keep *)
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_index[0] <= '0;
+      rd_index[1] <= '0;
+    end else begin
+      rd_index[0] <= rd_pointer_next[ADDR_WIDTH-1:0];
+      rd_index[1] <= rd_pointer_next[ADDR_WIDTH-1:0];
+    end
+  end
+
+  assign rd_word[0] = storage[{1'b0, rd_index[0][ADDR_WIDTH-2:0]}];
+  assign rd_word[1] = storage[{1'b1, rd_index[1][ADDR_WIDTH-2:0]}];
+
   always_ff @(posedge rd_clk) begin
     if (rd_fetch) begin
-      rd_data <= storage[rd_pointer[ADDR_WIDTH-1:0]];
+      rd_data <= rd_index[0][ADDR_WIDTH-1] ? rd_word[1] : rd_word[0];
     end
   end
 

@@ -28,6 +28,7 @@ module lane (
   logic bank_write_en;
   logic [7:0] bank_write_addr;
   logic [31:0] bank_write_data;
+  logic [31:0] multiplicand;
   logic pair_read;
   logic pair_update;
   logic [5:0] symbol_q;
@@ -58,6 +59,10 @@ module lane (
     end
   end
 
+  // Keep every lane's own copy of the broadcast registers, so that each bank
+  // and multiplier is driven from beside it. Merged, one register drove all
+  // eight banks across the core.
+  (* keep *)
   always_ff @(posedge clk) begin
     bank_read_addr <= read_addr;
     bank_write_addr <= write_addr;
@@ -74,6 +79,7 @@ module lane (
   );
 
   // Sign and step registers at the lane
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sign0_q <= 2'b00;
@@ -86,6 +92,7 @@ module lane (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     adapt_q <= adapt;
     step0_q <= step0;
@@ -93,6 +100,7 @@ module lane (
   end
 
   // Align the window with the bank read
+  (* keep *)
   always_ff @(posedge clk) begin
     pair_read <= read_pair;
     pair_update <= pair_read;
@@ -115,15 +123,23 @@ module lane (
   assign sum = 33'(signed'(read_data)) + 33'(term_q);
   assign updated = (sum[32] != sum[31]) ? {sum[32], {31{!sum[32]}}} : sum[31:0];
 
-  // Write-back data, also the multiplicand. Padded lanes take a zero symbol.
+  // Write-back data
   always_ff @(posedge clk) begin
     bank_write_data <= write_pass ? updated : write_data;
+  end
+
+  // Multiplicand, the same word in a register of its own beside the
+  // multiplier, because the bank's data pins spread over 680 um. Padded lanes
+  // take a zero symbol.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    multiplicand <= write_pass ? updated : write_data;
     symbol_multiply <= (write_pass && write_en) ? symbol_late : 6'd0;
   end
 
   // Multiply
   always_ff @(posedge clk) begin
-    product <= 38'(signed'(bank_write_data) * signed'(symbol_multiply));
+    product <= 38'(signed'(multiplicand) * signed'(symbol_multiply));
   end
 
 endmodule

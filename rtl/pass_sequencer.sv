@@ -91,8 +91,10 @@ module pass_sequencer #(
   logic host_write;
   logic [LANES-1:0] host_lanes;
   logic host_write_pending;
-  logic [3:0] read_track;
+  logic [4:0] read_track;
   logic [LANES-1:0] read_lanes;
+  logic [1:0] gather_hit;
+  logic [31:0] gather_data [2];
   logic pass_active;
   logic [7:0] count;
   logic [7:0] last_read_at;
@@ -291,11 +293,11 @@ module pass_sequencer #(
   // Host read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_track <= 4'd0;
+      read_track <= 5'd0;
       coef_rvalid <= 1'b0;
     end else begin
-      read_track <= {read_track[2:0], host_read};
-      coef_rvalid <= read_track[3];
+      read_track <= {read_track[3:0], host_read};
+      coef_rvalid <= read_track[4];
     end
   end
 
@@ -305,14 +307,26 @@ module pass_sequencer #(
     end
   end
 
+  // Gather the read word in two steps, each half of the lanes first, because
+  // the banks lie all over the core. The highest selected lane wins.
   always_ff @(posedge clk) begin
     if (read_track[3]) begin
-      coef_rdata <= '0;
-      for (int j = 0; j < LANES; j++) begin
-        if (read_lanes[j]) begin
-          coef_rdata <= lane_read_data[j*32 +: 32];
+      for (int g = 0; g < 2; g++) begin
+        gather_hit[g] <= 1'b0;
+        gather_data[g] <= '0;
+        for (int j = g * LANES / 2; j < (g + 1) * LANES / 2; j++) begin
+          if (read_lanes[j]) begin
+            gather_hit[g] <= 1'b1;
+            gather_data[g] <= lane_read_data[j*32 +: 32];
+          end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_track[4]) begin
+      coef_rdata <= gather_hit[1] ? gather_data[1] : gather_data[0];
     end
   end
 

@@ -412,7 +412,7 @@ def chain_sinks(net):
             inst = iterm.getInst()
             master = inst.getMaster().getName()
             pin = iterm.getMTerm().getName()
-            if master.startswith(LINK_CELLS):
+            if master.startswith(LINK_CELLS) or (inst.getName().startswith("scan_out_gate_") and pin == "A"):
                 output = [other.getNet() for other in inst.getITerms() if other.isOutputSignal() and other.getNet()]
                 pending += output
             elif (master.startswith("sg13g2_sdf") and pin == "SCD") or (master.startswith("sg13g2_dl") and pin == "D") \
@@ -501,6 +501,37 @@ def check_scan(block, stitched):
             if reached is None or feeds is None:
                 strays.append(inst.getName())
         check(f"scan chain {index} passes each synchronizer pair in order", not strays, ", ".join(strays[:2]))
+
+    # Each scan_out is gated by test_mode
+    ungated = []
+    for index in range(CHAIN_COUNT):
+        pad = block.findInst(f"u_pad_scan_out_{index}")
+        net = pad.findITerm("c2p").getNet() if pad else None
+        gate = None
+        while net is not None:
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                break
+            if drivers[0].getMaster().getName().startswith("sg13g2_and2_"):
+                gate = drivers[0]
+                break
+            if not drivers[0].getMaster().getName().startswith(LINK_CELLS):
+                break
+            net = drivers[0].findITerm("A").getNet()
+        select = gate.findITerm("B").getNet() if gate is not None else None
+        while select is not None:
+            drivers = [iterm for iterm in select.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                select = None
+            elif drivers[0].getInst().getName() == "u_pad_test_mode":
+                break
+            elif drivers[0].getInst().getMaster().getName().startswith(LINK_CELLS):
+                select = drivers[0].getInst().findITerm("A").getNet()
+            else:
+                select = None
+        if select is None:
+            ungated.append(f"scan_out[{index}]")
+    check("every scan_out gated by test_mode", not ungated, ", ".join(ungated))
 
     check("scan chains balanced", max(lengths) - min(lengths) <= CHAIN_BALANCE,
           f"{' '.join(str(length) for length in lengths)} flops, within {CHAIN_BALANCE}")

@@ -92,11 +92,11 @@ stage = "layout"
 reason = "every flop becomes a scan flop at the floorplan and the four chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
 # Registers that synthesis merges with an equal register or ties to a
-# constant: the lanes' copies of the broadcast controls, lane j's symbol_prev_q
-# with lane j+1's symbol_q, the FIFO pointers' top bits with their Gray copies,
-# the two AFE strobes, two reply bits and the two level registers' constant bit 0.
+# constant: the FIFO read pointers with their read index copies, the write
+# pointer's top bit with its Gray copy, the two AFE strobes, two reply bits and
+# the two level registers' constant bit 0.
 [[retimed]]
-registers = ["u_core.g_lane[*].sign_held", "u_core.g_lane[*].u_lane.adapt_q", "u_core.g_lane[*].u_lane.bank_read_addr", "u_core.g_lane[*].u_lane.bank_write_addr", "u_core.g_lane[*].u_lane.pair_read", "u_core.g_lane[*].u_lane.pair_update", "u_core.g_lane[*].u_lane.sign0_q", "u_core.g_lane[*].u_lane.sign1_q", "u_core.g_lane[*].u_lane.step0_q", "u_core.g_lane[*].u_lane.step1_q", "u_core.g_lane[*].u_lane.symbol_q", "u_core.g_lane[*].u_lane.symbol_prev_q", "afe0_tx_strobe", "u_core.reply_long", "u_core.reply_bytes[55]", "u_core.sym_level0[0]", "u_core.sym_level1[0]", "u_core.u_history.window_valid", "u_core.u_history.write_slots", "u_core.u_history.write_symbol_data", "u_core.u_host_rx.u_in_fifo.rd_pointer[7]", "u_core.u_host_rx.u_in_fifo.wr_pointer[7]", "u_core.u_host_tx.u_out_fifo.rd_pointer[5]", "u_core.u_sequencer.stage[51]"]
+registers = ["afe0_tx_strobe", "u_core.reply_long", "u_core.reply_bytes[55]", "u_core.sym_level0[0]", "u_core.sym_level1[0]", "u_core.u_history.window_valid", "u_core.u_history.write_slots", "u_core.u_history.write_symbol_data", "u_core.u_host_rx.u_in_fifo.rd_pointer", "u_core.u_host_rx.u_in_fifo.wr_pointer[7]", "u_core.u_host_tx.u_out_fifo.rd_pointer", "u_core.u_sequencer.stage[51]"]
 reason = "synthesis merges registers that always hold the same value and ties constant bits; what reads them is compared by random simulation"
 
 [[allow]]
