@@ -68,27 +68,36 @@ eight threads (`runs/signoff_02.rst`).
 ## Status
 
 Not signed off, and the RTL is not frozen. The figures above come from run
-`route_04` (commit that adds `runs/route_04.rst`), and `make signoff` from a
-clean build folder on that commit gave the same figures (`runs/signoff_02.rst`):
-the sign-off command ended `SIGNOFF OPEN` with 22 checks passed and the rest
-pending, and `make signoff` failed on the clock skew and four-state checks.
-`signoff/pending` lists every open item with its figure.
+`route_04`, and `make signoff` from a clean build folder on that design gave the
+same figures (`runs/signoff_02.rst`): the sign-off command ended `SIGNOFF OPEN`
+with 22 checks passed and the rest pending, and `make signoff` failed on the
+clock skew and four-state checks. `signoff/pending` lists every open item with
+its figure.
 
-Closed in this round: the flow reads the netlist flat with wire estimates calibrated to the sign-off extraction (setup after
-routing went from -3.42 to -1.83 ns, and to -1.12 ns after the repair); the
-AFE analog nets are routed, so routing opens, parasitics and LVS pass; the
-new fill clears every KLayout DRC rule but Metal1 density in four windows that
-hold an AFE outline, which has no layout here. Open:
+The RTL has changed since `route_04`, on what that run called for. Each lane now
+keeps its own copies of the broadcast address, sign, step and window registers
+(Yosys merged them, so one register drove all eight banks), the multiplier reads
+a multiplicand register of its own instead of the bank's write data, the host
+coefficient read is gathered in two register steps, and the input FIFO's read
+index has a copy for each half of its storage. Each scan chain now ends in an
+AND gate with `test_mode`. On the new RTL the bench, coverage (99.2% of lines
+and branches) and mutants pass, and the placed design passes the floorplan and
+scan-chain check (the new `test_mode` gate check fails on the `route_04`
+placement), the scan shift simulation and the early sign-off run. The routed
+figures above are not yet measured on the new RTL; global routing of the new
+RTL shows the lane 4 multiply still worst (-0.44 ns after repair, placement
+parasitics, against -0.09 ns for `route_04`).
 
-- Setup at the slow corner (-1.12 ns, 39 endpoints), one hold miss of 21 ps,
-  and 48 slew and 4 capacitance misses. These call for RTL changes: Yosys
-  merges the lanes' own copies of the broadcast registers, so one register
-  drives all eight banks' address pins across the die, and the lane multiply,
-  the window load and the host coefficient read each cross too far in one
-  cycle.
-- core_clk skew at the slow corner is 0.864 ns against 0.7 ns.
-- The four-state simulation of the final netlist sees `scan_out[2]` unknown in
-  functional mode; the scan outputs are not gated by `test_mode`.
+Open:
+
+- Setup at the slow corner (-1.12 ns, 39 endpoints in `route_04`), one hold
+  miss of 21 ps, and 48 slew and 4 capacitance misses.
+- core_clk skew at the slow corner is 0.864 ns against 0.7 ns. The latest
+  sinks sit behind both a split-off buffer on a level-7 tree net (0.52 ns) and
+  a leaf buffer (0.33 ns), while the earliest hang directly on a level-7 net.
+- The four-state simulation of the final netlist saw `scan_out[2]` unknown in
+  functional mode (`route_04`); the `test_mode` gate is in the flow since, and
+  not yet run on a final netlist.
 - Power, IR drop and the gate-level simulation of the final netlist are
   blocked by a fault of the sign-off command's bench builder with the kit's
   analog pad (`tool:` rows); `scripts/power_report.tcl` stands in for power
