@@ -8,9 +8,9 @@ sign-LMS. Residuals and configuration replies go back to the host on an 8-bit
 stream. The chip has 72 pads, runs its core at 133 MHz, and holds eight two-port
 256x32 coefficient banks, two 64x64 history SRAMs and the two AFE hard macros.
 
-<img src="runs/route_04_small.png" alt="Routed shdsl_ec_chip" width="360">
+<img src="runs/route_05_small.png" alt="Routed shdsl_ec_chip" width="360">
 
-The picture is the routed design (run `route_04`): pads all round, the two
+The picture is the routed design (run `route_05`): pads all round, the two
 history SRAMs at the north, two columns of four coefficient banks facing across
 their lane channels, and the two AFEs on the south edge above their pads.
 
@@ -21,13 +21,13 @@ their lane channels, and the two AFEs on the south edge above their pads.
 | Symbol period (tick to ready) | at most 93 cycles | 90 cycles | bench `workload`, signoff `bench` |
 | Loop (last read to sign at every lane) | at most 10 cycles | 9 cycles | bench `workload`, signoff `bench` |
 | Residuals against the reference model | bit-exact | 2,000 ticks exact | bench `workload` |
-| Logic cells (estimate) | about 30,000 | 30,812 at 8 lanes (signoff `size`) | `place_04` |
-| Core and die | 52% starting utilization | core 1819.2 x 1818.2 um, die 2520 x 2520 um; 69.9% of the core after routing | `route_04` |
-| Routed setup slack, slow corner | at least 0 | -1.121 ns (39 endpoints, -20.5 ns in all) after the repair after routing | `route_04` |
-| Routed hold slack, every corner and mode | at least 0 | -0.021 ns (fast corner, one scan link) | `route_04` |
+| Logic cells (estimate) | about 30,000 | 31,367 standard cells after synthesis, 30,752 without buffers and inverters (`scripts/count_cells.py`); signoff `size` passes | `route_05` |
+| Core and die | 52% starting utilization | core 1819.2 x 1818.2 um, die 2520 x 2520 um; 70.9% of the core after routing | `route_05` |
+| Routed setup slack, slow corner | at least 0 | -1.121 ns (signoff, `route_04`); -0.670 ns, -6.30 ns in all (repair step's extraction, `route_05`) | `route_04`, `route_05` |
+| Routed hold slack, every corner and mode | at least 0 | -0.021 ns (signoff, `route_04`); +0.026 ns (repair step's extraction, `route_05`) | `route_04`, `route_05` |
 | Slew and capacitance limits | none over | 48 and 4 pins over at slow | `route_04` |
-| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.753 ns slow, 1.879 typ, 1.304 fast | `route_04` |
-| Clock skew | at most 0.7 ns | 0.864 ns slow (over), 0.638 typ, 0.457 fast | `route_04` |
+| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.564 ns slow (`route_05`); 1.879 typ, 1.304 fast (`route_04`) | `route_05`, `route_04` |
+| Clock skew | at most 0.7 ns | 0.593 ns slow (`route_05`); 0.638 typ, 0.457 fast (`route_04`) | `route_05`, `route_04` |
 | Host input stream | 10 ns max, 2 ns min input delay | constrained, met | `constraints/func.sdc`, `route_04` |
 | Host output stream | valid 12 ns after host_clk into 10 pF | met (+3.68 ns on `host_out_data[0]`, the worst host_clk path) | `route_04` |
 | AFE pins against their figures | every pin within | all pass at each corner | `route_04` |
@@ -67,37 +67,38 @@ eight threads (`runs/signoff_02.rst`).
 
 ## Status
 
-Not signed off, and the RTL is not frozen. The figures above come from run
-`route_04`, and `make signoff` from a clean build folder on that design gave the
-same figures (`runs/signoff_02.rst`): the sign-off command ended `SIGNOFF OPEN`
-with 22 checks passed and the rest pending, and `make signoff` failed on the
-clock skew and four-state checks. `signoff/pending` lists every open item with
-its figure.
+Not signed off, and the RTL is not frozen. The last whole sign-off run is
+`runs/signoff_02.rst` (`make signoff` on the `route_04` design): `SIGNOFF OPEN`
+with 22 checks passed and the rest pending. `signoff/pending` lists every open
+item with its figure.
 
-The RTL has changed since `route_04`, on what that run called for. Each lane now
-keeps its own copies of the broadcast address, sign, step and window registers
-(Yosys merged them, so one register drove all eight banks), the multiplier reads
-a multiplicand register of its own instead of the bank's write data, the host
-coefficient read is gathered in two register steps, and the input FIFO's read
-index has a copy for each half of its storage. Each scan chain now ends in an
-AND gate with `test_mode`. On the new RTL the bench, coverage (99.2% of lines
-and branches) and mutants pass, and the placed design passes the floorplan and
-scan-chain check (the new `test_mode` gate check fails on the `route_04`
-placement), the scan shift simulation and the early sign-off run. The routed
-figures above are not yet measured on the new RTL; global routing of the new
-RTL shows the lane 4 multiply still worst (-0.44 ns after repair, placement
-parasitics, against -0.09 ns for `route_04`).
+The RTL has changed since, on what `route_04` called for (`runs/route_05.rst`).
+Each lane keeps its own copies of the broadcast address, sign, step and window
+registers (Yosys merged them, so one register drove all eight banks), the
+multiplier reads a multiplicand register of its own, the host coefficient read
+is gathered in two register steps, and the input FIFO's read index has a copy
+for each half of its storage. Each scan chain ends in an AND gate with
+`test_mode`. On the new RTL the bench, coverage (99.2% of lines and branches)
+and mutants pass. `make signoff` on it (run `route_05`) was stopped inside the
+sign-off run: lock, design, size, bench, structure, antenna, placement,
+crossings, coverage, equiv, grid and macros passed, and a separate run passed
+`rtl`; the timing, DRC, LVS and parasitics groups did not report. The repair
+step's extraction, which matched signoff exactly on `route_04`, reads -0.670 ns
+of setup slack (from -1.121 ns) and +0.026 ns of hold slack, and the clock
+report passes at the slow corner (0.593 ns of skew, from 0.864 ns).
 
 Open:
 
-- Setup at the slow corner (-1.12 ns, 39 endpoints in `route_04`), one hold
-  miss of 21 ps, and 48 slew and 4 capacitance misses.
-- core_clk skew at the slow corner is 0.864 ns against 0.7 ns. The latest
-  sinks sit behind both a split-off buffer on a level-7 tree net (0.52 ns) and
-  a leaf buffer (0.33 ns), while the earliest hang directly on a level-7 net.
-- The four-state simulation of the final netlist saw `scan_out[2]` unknown in
-  functional mode (`route_04`); the `test_mode` gate is in the flow since, and
-  not yet run on a final netlist.
+- Setup at the slow corner: lane 4's multiply (its Booth digits cross the whole
+  440 um word), then the history address and window load. Slew misses on the
+  window mux nets. Hold is met by the repair step's figure, not yet by signoff.
+- The four-state simulation of the final netlist no longer sees `scan_out`
+  unknown, but now sees `host_out_data` unknown in the data bytes of each
+  `COEF_DATA` reply. The synthesized netlist fails the same way, the RTL
+  passes, and the sequencer's two-step read gather brings it in; the cause
+  within it is not traced.
+- Clock skew at typical and fast, the AFE pin reports, power, IR drop, DRC
+  and LVS have not been run on `route_05`.
 - Power, IR drop and the gate-level simulation of the final netlist are
   blocked by a fault of the sign-off command's bench builder with the kit's
   analog pad (`tool:` rows); `scripts/power_report.tcl` stands in for power
@@ -105,7 +106,8 @@ Open:
 - The routing limit counts the bond pads, which are ports on TopMetal2;
   the specification's requirement is about signal routing, which stays on
   Metal2 to Metal5.
-- Metal1 density in four 800 um windows over the AFE outlines (KLayout DRC).
+- Metal1 density in four 800 um windows over the AFE outlines (KLayout DRC,
+  `route_04`).
 
 ## Documents
 
