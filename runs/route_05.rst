@@ -90,14 +90,15 @@ typical and fast corners were not run on this layout.
 
 The four-state simulation (``tests/fourstate/run.sh``) of the final netlist no
 longer sees ``scan_out`` unknown, but it now fails on ``host_out_data``, which
-is unknown in the data bytes of each ``COEF_DATA`` reply (29 failures). The
-synthesized netlist fails in the same way and the RTL passes. Synthesis of the
-new RTL with each changed file put back in turn showed the cause in the
-sequencer's two-step read gather: with the earlier ``pass_sequencer.sv`` the
-synthesized netlist passes. ``equiv``, ``rtl`` and the eleven two-state bench
-runs on the synthesized netlist pass, which points to the netlist's gates
-passing on an unknown input that the RTL's ``if`` masks, such as the read data
-of an unselected lane. That has not been traced, and the failure stays open.
+is unknown in the data bytes of each ``RESIDUAL`` packet (first byte 0x81, 29
+failures). The synthesized netlist fails in the same way and the RTL passes.
+Synthesis of the new RTL with each changed file put back in turn showed that
+with the earlier ``pass_sequencer.sv`` the synthesized netlist passes. The
+bench makes no coefficient read (the sequencer's ``read_track`` stays 0 and
+``read_lanes`` unknown throughout), so the read gather's own registers are not
+on the failing path, and how the change reaches the residual is not traced.
+``equiv``, ``rtl`` and the eleven two-state bench runs on the synthesized
+netlist pass. The failure stays open.
 
 Next
 ----
@@ -106,7 +107,7 @@ Next
   word, or split the multiply over two cycles, which the loop budget allows
   (9 of 10 cycles used).
 - Register the history address and window controls nearer the history unit.
-- Trace the unknown in the ``COEF_DATA`` reply of the four-state netlist
+- Trace the unknown in the ``RESIDUAL`` packets of the four-state netlist
   simulation.
 - Run the whole ``make signoff`` on this RTL (about two hours on eight threads).
 

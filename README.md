@@ -94,9 +94,9 @@ Open:
   window mux nets. Hold is met by the repair step's figure, not yet by signoff.
 - The four-state simulation of the final netlist no longer sees `scan_out`
   unknown, but now sees `host_out_data` unknown in the data bytes of each
-  `COEF_DATA` reply. The synthesized netlist fails the same way, the RTL
-  passes, and the sequencer's two-step read gather brings it in; the cause
-  within it is not traced.
+  `RESIDUAL` packet. The synthesized netlist fails the same way and the RTL
+  passes. With the earlier `pass_sequencer.sv` the synthesized netlist passes;
+  the path from that change to the residual is not traced.
 - Clock skew at typical and fast, the AFE pin reports, power, IR drop, DRC
   and LVS have not been run on `route_05`.
 - Power, IR drop and the gate-level simulation of the final netlist are
