@@ -168,9 +168,9 @@ threads).
      - ``signoff_02.rst``
    * - route_05
      - new RTL (lane register copies, own multiplicand, two-step read gather), repair after routing; sign-off run stopped before timing
-     - -0.670 (repair step's extraction)
-     - -6.30
-     - +0.026
+     - -0.670
+     - -6.30 (23 endpoints)
+     - met
      - 0
      - 0 router violations; KLayout DRC not reported
      - 1,171,885 (cells, from the clock report)

@@ -24,20 +24,32 @@ against 30,803 for ``route_04``, with 5,490 flops against 4,926.
 Results
 -------
 
-``make signoff`` was stopped inside the whole ``signoff run``, after these
-groups had reported::
+``make signoff`` was stopped inside the whole ``signoff run``, before DRC and
+LVS reported, after these groups had::
 
    PASS  lock, design, size, bench, structure, antenna, placement, crossings,
          coverage, equiv, grid, macros
+   PASS  parasitics, corners
    OPEN  power, ir, gatesim (11 of 12), routing (5 of 6): the pending rows
          (tool: assign n = n on the AFE supply pads, and top_layer)
+   OPEN  electrical (9 of 19): 59 slew and 1 capacitance pins over at slow
+   FAIL  slack (41 of 43): setup, and the hold row, which no longer fails
+
+   fail setup/func/slow_1p08V_125C: -0.6697 ns (at least 0),
+        u_core.g_lane[4].u_lane.symbol_multiply[1]$_SDFF_PN0_/Q to
+        u_core.g_lane[4].u_lane.product[10]$_DFF_P_/D; 23 of 11677 endpoints miss,
+        by 6.298 ns in all
+
+Hold passes at every corner and mode, so its pending row is removed. The slew
+misses moved from the SRAM address pins to the history window mux nets
+(3.13 ns against 2.51 ns), and the one capacitance miss is the history
+``window[27]`` register output (382 fF against 300 fF).
 
 A separate ``signoff run --only equiv,gatesim,rtl`` on the same layout passed
 ``rtl`` (7 of 7, with the shorter ``[[retimed]]`` list) and ``equiv``. The
-timing, DRC and LVS groups did not report, so the setup and hold figures below
-are the repair step's own extraction (``flow/eco.tcl``), which does what
-signoff's does. On ``route_04`` it gave exactly signoff's setup and hold
-figures.
+table below is the repair step's own extraction (``flow/eco.tcl``). Its final
+setup figures equal signoff's on both layouts (-1.121 ns on ``route_04``,
+-0.670 ns on ``route_05``).
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +123,7 @@ Next
   simulation.
 - Run the whole ``make signoff`` on this RTL (about two hours on eight threads).
 
-Not run on this layout: the sign-off command's timing, DRC, LVS and
-parasitics groups, the clock report at typical and fast, the AFE pin reports,
-the power stand-in and the AFE supply electromigration check.
+Not run on this layout: the sign-off command's DRC, LVS, clocks, sdc,
+constrained, exceptions and goals groups, ``record``, the clock report at
+typical and fast, the AFE pin reports, the power stand-in and the AFE supply
+electromigration check.

@@ -23,9 +23,9 @@ their lane channels, and the two AFEs on the south edge above their pads.
 | Residuals against the reference model | bit-exact | 2,000 ticks exact | bench `workload` |
 | Logic cells (estimate) | about 30,000 | 31,367 standard cells after synthesis, 30,752 without buffers and inverters (`scripts/count_cells.py`); signoff `size` passes | `route_05` |
 | Core and die | 52% starting utilization | core 1819.2 x 1818.2 um, die 2520 x 2520 um; 70.9% of the core after routing | `route_05` |
-| Routed setup slack, slow corner | at least 0 | -1.121 ns (signoff, `route_04`); -0.670 ns, -6.30 ns in all (repair step's extraction, `route_05`) | `route_04`, `route_05` |
-| Routed hold slack, every corner and mode | at least 0 | -0.021 ns (signoff, `route_04`); +0.026 ns (repair step's extraction, `route_05`) | `route_04`, `route_05` |
-| Slew and capacitance limits | none over | 48 and 4 pins over at slow | `route_04` |
+| Routed setup slack, slow corner | at least 0 | -0.670 ns (23 endpoints, -6.30 ns in all) after the repair after routing (signoff `slack`) | `route_05` |
+| Routed hold slack, every corner and mode | at least 0 | met at every corner and mode (signoff `slack`; +0.026 ns from the repair step's extraction) | `route_05` |
+| Slew and capacitance limits | none over | 59 and 1 pins over at slow, on the history window nets | `route_05` |
 | Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.564 ns slow (`route_05`); 1.879 typ, 1.304 fast (`route_04`) | `route_05`, `route_04` |
 | Clock skew | at most 0.7 ns | 0.593 ns slow (`route_05`); 0.638 typ, 0.457 fast (`route_04`) | `route_05`, `route_04` |
 | Host input stream | 10 ns max, 2 ns min input delay | constrained, met | `constraints/func.sdc`, `route_04` |
@@ -82,23 +82,23 @@ for each half of its storage. Each scan chain ends in an AND gate with
 and mutants pass. `make signoff` on it (run `route_05`) was stopped inside the
 sign-off run: lock, design, size, bench, structure, antenna, placement,
 crossings, coverage, equiv, grid and macros passed, and a separate run passed
-`rtl`; the timing, DRC, LVS and parasitics groups did not report. The repair
-step's extraction, which matched signoff exactly on `route_04`, reads -0.670 ns
-of setup slack (from -1.121 ns) and +0.026 ns of hold slack, and the clock
+`rtl`; parasitics and corners passed, slack and electrical reported the
+misses below, and DRC and LVS did not report. Setup slack at the slow corner is
+-0.670 ns (from -1.121 ns), hold is met at every corner and mode, and the clock
 report passes at the slow corner (0.593 ns of skew, from 0.864 ns).
 
 Open:
 
 - Setup at the slow corner: lane 4's multiply (its Booth digits cross the whole
-  440 um word), then the history address and window load. Slew misses on the
-  window mux nets. Hold is met by the repair step's figure, not yet by signoff.
+  440 um word), then the history address and window load. Slew and capacitance
+  misses on the history window nets.
 - The four-state simulation of the final netlist no longer sees `scan_out`
   unknown, but now sees `host_out_data` unknown in the data bytes of each
   `RESIDUAL` packet. The synthesized netlist fails the same way and the RTL
   passes. With the earlier `pass_sequencer.sv` the synthesized netlist passes;
   the path from that change to the residual is not traced.
-- Clock skew at typical and fast, the AFE pin reports, power, IR drop, DRC
-  and LVS have not been run on `route_05`.
+- Clock skew at typical and fast, the AFE pin reports, the power stand-in,
+  DRC and LVS have not been run on `route_05`.
 - Power, IR drop and the gate-level simulation of the final netlist are
   blocked by a fault of the sign-off command's bench builder with the kit's
   analog pad (`tool:` rows); `scripts/power_report.tcl` stands in for power
