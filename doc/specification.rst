@@ -60,6 +60,8 @@ that pass's residual sign is held at every lane's update. Its budget is:
      - 1
    * - Multiply
      - 1
+   * - Product register toward the tree
+     - 1
    * - Adder tree (3 levels)
      - 2
    * - Accumulate
@@ -69,7 +71,7 @@ that pass's residual sign is held at every lane's update. Its budget is:
    * - Sign broadcast register at the lanes
      - 1
    * - Reserve
-     - 2
+     - 1
 
 The chip measures both counts with its own counters and reports the largest
 values in ``PASS_CYCLES`` and ``LOOP_CYCLES``. ``PASS_CYCLES`` runs from the tick
@@ -385,7 +387,8 @@ its own lane channel (198 um), the read registers sit at the pins and a lane's
 update and multiply run along the channel. Every lane has its own registers for
 the broadcast address, sign, step and window bits, and a multiplicand register
 of its own beside the multiplier, so that no bank pin or multiplier input is
-driven from across the core. These registers are kept through synthesis, which
+driven from across the core. The product is registered at the multiplier and
+again on its way to the tree, because the outer lanes lie up to 1 mm from it. These registers are kept through synthesis, which
 would otherwise merge the equal copies into one. The host read word is gathered
 from the eight banks in two register steps, one for each column and then one
 for the chip. The adder tree's first level adds

@@ -75,6 +75,11 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+# Repair slew and capacitance 20% beyond the limits at every step, because
+# routing after a repair lengthens nets. The history window nets ended 25% over
+# the slew limit at the slow corner (runs/route_05.rst).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Scan
 # Repair works from the flow SDC, in which scan_en and test_mode are free, so

@@ -72,7 +72,7 @@ source [file join $flow_dir afe_signals.tcl]
 
 # Repair against the extracted parasitics
 remove_fillers
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

@@ -95,14 +95,25 @@ module history #(
       end
     end
 
+    // Reset the read pointer. Synthesis merges its load and decrement into
+    // logic that holds an unknown pointer through the first load in gate
+    // simulation.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_ptr[h] <= 6'd0;
+      end else if (read_first[h]) begin
+        read_ptr[h] <= head_word - 6'd1;
+      end else if (read_next[h]) begin
+        read_ptr[h] <= read_ptr[h] - 6'd1;
+      end
+    end
+
     // Address and data
     always_ff @(posedge clk) begin
       if (read_first[h]) begin
         addr[h] <= head_word;
-        read_ptr[h] <= head_word - 6'd1;
       end else if (read_next[h]) begin
         addr[h] <= read_ptr[h];
-        read_ptr[h] <= read_ptr[h] - 6'd1;
       end else if (write_symbol[h]) begin
         addr[h] <= head_word;
       end else if (clear_write) begin

@@ -35,6 +35,7 @@ module lane (
   logic [5:0] symbol_prev_q;
   logic [5:0] symbol_late;
   logic [5:0] symbol_multiply;
+  logic [37:0] lane_product;
   logic [1:0] sign0_q;
   logic [1:0] sign1_q;
   logic adapt_q;
@@ -139,7 +140,13 @@ module lane (
 
   // Multiply
   always_ff @(posedge clk) begin
-    product <= 38'(signed'(multiplicand) * signed'(symbol_multiply));
+    lane_product <= 38'(signed'(multiplicand) * signed'(symbol_multiply));
+  end
+
+  // Carry the product to the adder tree in a register of its own, because the
+  // outer lanes lie up to 1 mm from the tree.
+  always_ff @(posedge clk) begin
+    product <= lane_product;
   end
 
 endmodule

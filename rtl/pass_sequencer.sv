@@ -62,7 +62,7 @@ module pass_sequencer #(
   localparam int CROSS_LAST_LANES = 64 - (CROSS_WORDS - 1) * LANES;
   localparam int CLEAR_WORDS = 80;
   localparam int HISTORY_WORDS = 64;
-  localparam int STAGES = 5;
+  localparam int STAGES = 6;
 
   typedef struct packed {
     logic valid;

@@ -37,6 +37,7 @@ module transmit (
   logic pop;
   logic strobe_q;
   logic [6:0] since_tick;
+  logic spaced;
   logic pass_tick;
   logic [4:0] code0;
   logic [4:0] code1;
@@ -50,15 +51,20 @@ module transmit (
     end
   end
 
-  assign tick = strobe_q && since_tick == TICK_SPACING;
+  // Keep the spacing test in a register of its own, so that the tick is the
+  // AND of two flops. The tick drives the pass sequencer and history across the core.
+  assign tick = strobe_q && spaced;
 
   always_ff @(posedge clk or negedge cancel_rst_n) begin
     if (!cancel_rst_n) begin
       since_tick <= TICK_SPACING;
+      spaced <= 1'b1;
     end else if (tick) begin
       since_tick <= 7'd1;
-    end else if (since_tick != TICK_SPACING) begin
+      spaced <= 1'b0;
+    end else if (!spaced) begin
       since_tick <= since_tick + 7'd1;
+      spaced <= since_tick == TICK_SPACING - 7'd1;
     end
   end
 
@@ -136,7 +142,7 @@ module transmit (
       ev_tx_overflow <= 1'b0;
       ev_tx_underrun <= 1'b0;
     end else begin
-      ev_gap <= strobe_q && since_tick != TICK_SPACING;
+      ev_gap <= strobe_q && !spaced;
       ev_tx_overflow <= sym_push && full;
       ev_tx_underrun <= pass_tick && empty;
     end
