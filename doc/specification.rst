@@ -60,7 +60,7 @@ that pass's residual sign is held at every lane's update. Its budget is:
      - 1
    * - Multiply
      - 1
-   * - Product register toward the tree
+   * - Halves added toward the tree
      - 1
    * - Adder tree (3 levels)
      - 2
@@ -387,11 +387,13 @@ its own lane channel (198 um), the read registers sit at the pins and a lane's
 update and multiply run along the channel. Every lane has its own registers for
 the broadcast address, sign, step and window bits, and a multiplicand register
 of its own beside the multiplier, so that no bank pin or multiplier input is
-driven from across the core. The product is registered at the multiplier and
-again on its way to the tree, because the outer lanes lie up to 1 mm from it. These registers are kept through synthesis, which
-would otherwise merge the equal copies into one. The host read word is gathered
-from the eight banks in two register steps, one for each column and then one
-for the chip. The adder tree's first level adds
+driven from across the core. Each half of the word is multiplied beside its
+own bits, and the two partial products are added in the register stage that
+carries the product toward the tree, because the outer lanes lie up to 1 mm
+from it. These registers are kept through synthesis, which would otherwise
+merge the equal copies into one. For a host read, each lane masks its own bank
+word with a copy of the lane select, and the words are ORed in two register
+steps, one for each column and then one for the chip. The adder tree's first level adds
 the two lanes of a channel and its second the two channels of a column, so the
 tree can follow the columns toward the spine between them. The tree, the
 accumulator and the residual unit are not fenced, and the placer puts them

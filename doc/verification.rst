@@ -70,10 +70,10 @@ prints ``FIGURE symbol_cycles`` and ``FIGURE loop_cycles`` from the chip's own
      - 11 of 11
    * - ``bench_symbol_cycles``
      - at most 93
-     - 90
+     - 91
    * - ``bench_max_loop_cycles``
      - at most 10
-     - 9
+     - 10
    * - Mutants caught, all modules
      - 26 of 30
      - 30 of 30
@@ -85,7 +85,7 @@ prints ``FIGURE symbol_cycles`` and ``FIGURE loop_cycles`` from the chip's own
      - 99.2% and 99.2%
 
 One control mutant survives: the write-back-done flag of the pass sequencer stuck
-at 1. Pair 1's sign always reaches the lanes five cycles after the last
+at 1. Pair 1's sign always reaches the lanes six cycles after the last
 write-back, so the flag never decides when the pass ends, and no run can see it.
 
 Own checks

@@ -6,7 +6,8 @@ module lane (
   input  logic read_en,
   input  logic [7:0] read_addr,
   input  logic read_pair,
-  output logic [31:0] read_data,
+  input  logic host_select,
+  output logic [31:0] host_data,
   input  logic [5:0] symbol,
   input  logic [5:0] symbol_prev,
   input  logic adapt,
@@ -23,6 +24,7 @@ module lane (
   output logic [37:0] product
 );
 
+  logic [31:0] read_data;
   logic bank_read_en;
   logic [7:0] bank_read_addr;
   logic bank_write_en;
@@ -34,8 +36,11 @@ module lane (
   logic [5:0] symbol_q;
   logic [5:0] symbol_prev_q;
   logic [5:0] symbol_late;
-  logic [5:0] symbol_multiply;
-  logic [37:0] lane_product;
+  logic [5:0] multiplier_low;
+  logic [5:0] multiplier_high;
+  logic host_select_q;
+  logic signed [21:0] product_low;
+  logic signed [21:0] product_high;
   logic [1:0] sign0_q;
   logic [1:0] sign1_q;
   logic adapt_q;
@@ -68,6 +73,14 @@ module lane (
     bank_read_addr <= read_addr;
     bank_write_addr <= write_addr;
   end
+
+  // Host read word, masked at the lane so that no select crosses the core
+  (* keep *)
+  always_ff @(posedge clk) begin
+    host_select_q <= host_select;
+  end
+
+  assign host_data = host_select_q ? read_data : 32'd0;
 
   coef_bank u_bank (
     .clk(clk),
@@ -129,24 +142,25 @@ module lane (
     bank_write_data <= write_pass ? updated : write_data;
   end
 
-  // Multiplicand, the same word in a register of its own beside the
-  // multiplier, because the bank's data pins spread over 680 um. Padded lanes
-  // take a zero symbol.
+  // Multiplicand and a symbol copy for each half word, in registers of their
+  // own beside the multipliers, because the bank's data pins spread over
+  // 680 um. Padded lanes take a zero symbol.
   (* keep *)
   always_ff @(posedge clk) begin
     multiplicand <= write_pass ? updated : write_data;
-    symbol_multiply <= (write_pass && write_en) ? symbol_late : 6'd0;
+    multiplier_low <= (write_pass && write_en) ? symbol_late : 6'd0;
+    multiplier_high <= (write_pass && write_en) ? symbol_late : 6'd0;
   end
 
-  // Multiply
+  // Multiply each half word beside its own bits. The halves are added on the
+  // way to the adder tree, because the outer lanes lie up to 1 mm from it.
   always_ff @(posedge clk) begin
-    lane_product <= 38'(signed'(multiplicand) * signed'(symbol_multiply));
+    product_low <= 22'(signed'({1'b0, multiplicand[15:0]}) * signed'(multiplier_low));
+    product_high <= 22'(signed'(multiplicand[31:16]) * signed'(multiplier_high));
   end
 
-  // Carry the product to the adder tree in a register of its own, because the
-  // outer lanes lie up to 1 mm from the tree.
   always_ff @(posedge clk) begin
-    product <= lane_product;
+    product <= {product_high, 16'd0} + 38'(product_low);
   end
 
 endmodule

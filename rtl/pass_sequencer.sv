@@ -36,7 +36,8 @@ module pass_sequencer #(
   output logic [LANES-1:0] lane_read_en,
   output logic [7:0] lane_read_addr,
   output logic lane_read_pair,
-  input  logic [LANES*32-1:0] lane_read_data,
+  output logic [LANES-1:0] lane_host_select,
+  input  logic [LANES*32-1:0] lane_host_data,
   output logic [LANES-1:0] lane_write_en,
   output logic lane_write_pass,
   output logic [7:0] lane_write_addr,
@@ -93,7 +94,7 @@ module pass_sequencer #(
   logic host_write_pending;
   logic [4:0] read_track;
   logic [LANES-1:0] read_lanes;
-  logic [1:0] gather_hit;
+  logic [31:0] gather_next [2];
   logic [31:0] gather_data [2];
   logic pass_active;
   logic [7:0] count;
@@ -307,26 +308,31 @@ module pass_sequencer #(
     end
   end
 
+  assign lane_host_select = read_lanes;
+
   // Gather the read word in two steps, each half of the lanes first, because
-  // the banks lie all over the core. The highest selected lane wins.
+  // the banks lie all over the core. Each lane masks its own word, and at most
+  // one lane is selected, so the words are ORed.
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      gather_next[g] = '0;
+      for (int j = g * LANES / 2; j < (g + 1) * LANES / 2; j++) begin
+        gather_next[g] = gather_next[g] | lane_host_data[j*32 +: 32];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_track[3]) begin
       for (int g = 0; g < 2; g++) begin
-        gather_hit[g] <= 1'b0;
-        gather_data[g] <= '0;
-        for (int j = g * LANES / 2; j < (g + 1) * LANES / 2; j++) begin
-          if (read_lanes[j]) begin
-            gather_hit[g] <= 1'b1;
-            gather_data[g] <= lane_read_data[j*32 +: 32];
-          end
-        end
+        gather_data[g] <= gather_next[g];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_track[4]) begin
-      coef_rdata <= gather_hit[1] ? gather_data[1] : gather_data[0];
+      coef_rdata <= gather_data[0] | gather_data[1];
     end
   end
 

@@ -120,7 +120,8 @@ module shdsl_ec_core #(
   logic [LANES-1:0] lane_read_en;
   logic [7:0] lane_read_addr;
   logic lane_read_pair;
-  logic [LANES*32-1:0] lane_read_data;
+  logic [LANES-1:0] lane_host_select;
+  logic [LANES*32-1:0] lane_host_data;
   logic [LANES-1:0] lane_write_en;
   logic lane_write_pass;
   logic [7:0] lane_write_addr;
@@ -320,7 +321,8 @@ module shdsl_ec_core #(
       .read_en(lane_read_en[j]),
       .read_addr(lane_read_addr),
       .read_pair(lane_read_pair),
-      .read_data(lane_read_data[j*32 +: 32]),
+      .host_select(lane_host_select[j]),
+      .host_data(lane_host_data[j*32 +: 32]),
       .symbol(window[j*6 +: 6]),
       .symbol_prev(window[(j+1)*6 +: 6]),
       .adapt(lane_adapt),
@@ -421,7 +423,8 @@ module shdsl_ec_core #(
     .lane_read_en(lane_read_en),
     .lane_read_addr(lane_read_addr),
     .lane_read_pair(lane_read_pair),
-    .lane_read_data(lane_read_data),
+    .lane_host_select(lane_host_select),
+    .lane_host_data(lane_host_data),
     .lane_write_en(lane_write_en),
     .lane_write_pass(lane_write_pass),
     .lane_write_addr(lane_write_addr),
