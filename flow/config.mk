@@ -62,10 +62,6 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-# flow/macros.tcl places and fixes every macro, so the macro placer only checks
-# that the cells fit around them. Give it the largest halo that flow/macros.tcl
-# keeps (25 um at the AFEs), not the platform's 40 um.
-export MACRO_PLACE_HALO = 25 25
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2

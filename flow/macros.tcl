@@ -51,14 +51,22 @@ proc place_at {inst x y orient} {
   puts [format "Placed %-50s %-3s at (%9.2f, %9.2f)" [$inst getName] $orient $x $y]
 }
 
-# Add a hard placement blockage around a macro
+# Add a ring of hard placement blockages around a macro. The ring leaves the
+# macro itself uncovered, because the macro placer's fit check counts a
+# blockage over a macro a second time.
 proc block_around {inst halo} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set box [$inst getBBox]
   set margin [expr {round($halo * $dbu)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] $y0
+  odb::dbBlockage_create $block [expr {$x0 - $margin}] $y1 [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  odb::dbBlockage_create $block [expr {$x0 - $margin}] $y0 $x0 $y1
+  odb::dbBlockage_create $block $x1 $y0 [expr {$x1 + $margin}] $y1
 }
 
 # Line interfaces
