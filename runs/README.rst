@@ -175,3 +175,12 @@ threads).
      - 0 router violations; KLayout DRC not reported
      - 1,171,885 (cells, from the clock report)
      - ``route_05.rst``
+   * - route_06
+     - history pointer reset, registered tick, product transport register, 20% slew margin; whole ``make signoff``
+     - -1.109
+     - -23.84 (61 endpoints)
+     - met (+0.040)
+     - 0
+     - 0 router violations; KLayout DRC: M1Fil.h, M2Fil.h, M3Fil.h in windows holding an AFE
+     - 1,193,865 (cells, from the clock report)
+     - ``route_06.rst``
