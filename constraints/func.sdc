@@ -66,10 +66,12 @@ set_false_path -hold -from [get_cells *u_out_fifo.storage*] -to [get_clocks host
 # The one chain that passes from core_clk to host_clk does so through a lockup
 # latch into a scan data pin, which low scan_en deselects in this mode. The two
 # clocks are asynchronous here, so the link is bounded like a crossing, to one
-# host_clk period because only host_clk samples it, and has no hold check. The
-# scan pins exist only once the flops are swapped for scan flops.
-set scan_pins [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_pins] > 0} {
-  set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_pins -to [get_clocks host_clk]
-  set_false_path -hold -from [get_clocks core_clk] -through $scan_pins -to [get_clocks host_clk]
+# host_clk period because only host_clk samples it, and has no hold check. It
+# is named by the latch output, which exists only once the chains are stitched.
+# Named by the clocks and the scan data pins, it matched no path in the
+# sign-off timing of route_07 (runs/route_07.rst).
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_max_delay 20.0 -ignore_clock_latency -through $lockup_outputs -to [get_clocks host_clk]
+  set_false_path -hold -through $lockup_outputs -to [get_clocks host_clk]
 }
