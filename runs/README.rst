@@ -184,3 +184,12 @@ threads).
      - 0 router violations; KLayout DRC: M1Fil.h, M2Fil.h, M3Fil.h in windows holding an AFE
      - 1,193,865 (cells, from the clock report)
      - ``route_06.rst``
+   * - route_07
+     - split lane multiply, host read masked at each lane, halo rings; whole ``make signoff``
+     - -0.353
+     - -1.62 (12 endpoints)
+     - -0.011 (fast, one endpoint)
+     - 0
+     - 0 router violations; KLayout DRC: M2.j (34.8%), M1Fil.h, M2Fil.h, M3Fil.h in windows holding an AFE
+     - 1,233,495 (cells, from the clock report)
+     - ``route_07.rst``
