@@ -95,6 +95,9 @@ views: finish
 	cp $(RESULTS)/6_final.v $(VIEWS)/shdsl_ec_chip.v
 
 # Full sign-off from a clean build: every check runs, and any failure fails the target.
+# The floorplan check holds the placed design to the floorplan targets, since
+# the starting utilization is a placement figure. The clock report gives the
+# final one.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 CHECKS = $(abspath $(FLOW_BUILD))/checks
 
@@ -113,7 +116,7 @@ signoff: clean-flow
 		$(OPENROAD) scripts/power_report.tcl || status=1; \
 	bash tests/fourstate/run.sh --netlist $(RESULTS)/6_final.v || status=1; \
 	bash tests/scan/run.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv || status=1; \
-	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/6_final.odb --stitched || status=1; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched || status=1; \
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF FAILED"; fi; \
 	exit $$status

@@ -1,27 +1,32 @@
 # Wire parasitics for estimates before extraction
 #
-# The values are the ihp-sg13g2 platform's own, with every capacitance taken
-# 15% higher and the via resistance at the sign-off extraction's 20 ohm a cut.
-# The platform's values put the slow-corner worst setup slack of the routed
-# layout of run route_02 at -3.16 ns against -3.71 ns with the sign-off
-# extraction (both read from the flat database in OpenSTA); 12% more
-# capacitance gave -3.76 ns and 20% gave -4.14 ns. Resistance 40% higher moved
-# the slack by 0.04 ns only, so it is left as it is. The record is
-# runs/route_03.rst.
-set cap_scale 1.15
-foreach {layer resistance capacitance} {
-  Metal1 8.54576E-03 1e-10
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $cap_scale}]
-}
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $cap_scale}]
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $cap_scale}]
+# Capacitance per layer is fitted to the sign-off extraction of the routed
+# layout of run route_07 (scripts/fit_wire_rc.py on 6_final.def and the
+# nominal SPEF), then scaled as the sign-off scales it at each corner (12% up
+# at slow, 12% down at fast). The platform's own values put Metal5 at half the
+# extracted capacitance, so long nets that global routing takes up to Metal5
+# were estimated 1.8 ns fast before routing (runs/route_07.rst). Resistance is
+# the kit's 0.103 ohm a square at the 0.2 um minimum width, which the fit
+# matches within its via count; the platform's values were four times that.
+# Metal1 keeps the platform's values, since signals are routed from Metal2.
+set wire_ohms 5.15E-04
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+  foreach {layer capacitance} {
+    Metal2 1.423E-04
+    Metal3 1.551E-04
+    Metal4 1.636E-04
+    Metal5 1.818E-04
+  } {
+    set_layer_rc -corner $corner -layer $layer -resistance $wire_ohms -capacitance [expr {$capacitance * $scale}]
+  }
 
-# Via resistance in kilohm a cut
-foreach {via resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
-  set_layer_rc -via $via -resistance $resistance
+  # Average over the routed signal and clock nets
+  set_wire_rc -corner $corner -signal -resistance $wire_ohms -capacitance [expr {1.625E-04 * $scale}]
+  set_wire_rc -corner $corner -clock -resistance $wire_ohms -capacitance [expr {1.520E-04 * $scale}]
+
+  # Via resistance in kilohm a cut, the sign-off extraction's
+  foreach {via resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+    set_layer_rc -corner $corner -via $via -resistance $resistance
+  }
 }

@@ -137,7 +137,10 @@ module lane (
   assign sum = 33'(signed'(read_data)) + 33'(term_q);
   assign updated = (sum[32] != sum[31]) ? {sum[32], {31{!sum[32]}}} : sum[31:0];
 
-  // Write-back data
+  // Keep the write-back data apart from the multiplicand below. Merged on
+  // their common input, one register drove the bank's data pins and the
+  // multipliers, and the bank's pins missed hold.
+  (* keep *)
   always_ff @(posedge clk) begin
     bank_write_data <= write_pass ? updated : write_data;
   end
