@@ -96,8 +96,12 @@ if afes != 2:
 say(f"{cells.count()} merged cell outlines, {blocks.count()} pad and AFE outlines, {srams.count()} SRAM outlines")
 
 # Keep off the ring and the die edge
+# Metal1 to Metal4 fill may come to 1 um of a pad, AFE or SRAM outline, the
+# fill rules' distance to transistors. Their own metal is kept at the fill
+# distance like any other wiring.
 allowed_upper = inside - blocks.sized(um(2.0))
 allowed = allowed_upper - srams.sized(um(2.0))
+allowed_metal = inside - blocks.sized(um(1.0)) - srams.sized(um(1.0))
 
 
 def fill(region, number, sizes, space_x, space_y, name):
@@ -111,9 +115,10 @@ def fill(region, number, sizes, space_x, space_y, name):
         remaining = left
 
 
+# Density over the whole die, as the global density rules take it
 def density(number):
-    area = shapes(number, 0).merged().area() + shapes(number, 22).merged().area()
-    return 100.0 * area / edge_seal.bbox().area()
+    area = (shapes(number, 0) + shapes(number, 22)).merged().area()
+    return 100.0 * area / top.bbox().area()
 
 
 # Front-end fill
@@ -135,8 +140,8 @@ say(f"GatPoly density {density(5):.1f}%")
 # least wiring of their own, so their fill comes as close as the rules allow
 # (0.42 um) in squares 0.6 um apart; above, squares 1 um apart keep 1 um from
 # the wiring. Fill squares are at most 5 um wide.
-for number, name, distance, space, area in ((8, "metal1", 0.42, 0.6, allowed), (10, "metal2", 0.42, 0.6, allowed),
-                                            (30, "metal3", 0.6, 0.6, allowed), (50, "metal4", 1.0, 1.0, allowed),
+for number, name, distance, space, area in ((8, "metal1", 0.42, 0.6, allowed_metal), (10, "metal2", 0.42, 0.6, allowed_metal),
+                                            (30, "metal3", 0.6, 0.6, allowed_metal), (50, "metal4", 1.0, 1.0, allowed_metal),
                                             (67, "metal5", 1.0, 1.0, allowed_upper)):
     keepout = (shapes(number, 0) + shapes(number, 2)).sized(um(distance))
     region = (area - keepout - edge_seal.sized(um(distance))).merged()
