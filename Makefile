@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) AFE_VIEWS=$(abspath $(AFE_VIEWS)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views signoff platform
+.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views signoff signoff-checks platform
 
 platform: $(PLATFORM_COPY)/setRC.tcl
 
@@ -103,6 +103,10 @@ CHECKS = $(abspath $(FLOW_BUILD))/checks
 
 signoff: clean-flow
 	$(MAKE) views
+	$(MAKE) signoff-checks
+
+# The sign-off command and the project's checks on a finished build
+signoff-checks:
 	mkdir -p $(CHECKS)
 	status=0; \
 	signoff run signoff/shdsl_ec_chip.toml -D flow=$(FLOW_BUILD) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \

@@ -105,6 +105,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # flow/route.tcl repairs antennas with a margin, in place of the flow's own pass.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # The AFE analog nets, drawn as special wires in the power grid step, become
 # ordinary routed wires once the router is done (flow/afe_signals_wire.tcl).
