@@ -103,6 +103,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
 # flow/route.tcl repairs antennas with a margin, in place of the flow's own pass.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose

@@ -88,6 +88,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: routing $rerouted nets again"
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 repair_antennas -iterations 5 -ratio_margin 20
