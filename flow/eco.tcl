@@ -2,12 +2,12 @@
 #
 # Runs in the flow's environment ('make eco') on 5_route.odb. Parasitics are
 # extracted as the sign-off does (the kit's OpenRCX rules, 20 ohm a cut,
-# capacitance 12% up at the slow corner and 12% down at the fast one), slew
-# and capacitance, setup and then hold are repaired against them, and the
-# whole design is routed again. Incremental routing of the changed nets
-# stopped on the detailed router's misreading of its own wires (DRT-1010) and
-# then on nets without guides. The routed database before the repair is kept
-# as 5_route_pre_eco.odb.
+# capacitance 12% up at the slow corner and 12% down at the fast one) to time
+# the layout before and after. The whole design is routed again, and slew and
+# capacitance, setup and then hold are repaired on the new global routes.
+# Incremental routing of the changed nets stopped on the detailed router's
+# misreading of its own wires (DRT-1010) and then on nets without guides.
+# The routed database before the repair is kept as 5_route_pre_eco.odb.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -70,15 +70,13 @@ foreach name $analog_nets {
 }
 source [file join $flow_dir afe_signals.tcl]
 
-# Repair against the extracted parasitics
+# Route the whole design again, globally
+# The repair works on the global routing's estimates, fitted to the
+# extraction (flow/setRC.tcl), because a repair against the extraction leaves
+# every net that it buffers without parasitics. Those nets were timed with
+# none, and the repair of route_08 ended at +0.109 ns on its own figures and at
+# -0.461 ns extracted. The detailed router then follows the same global routes.
 remove_fillers
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-
-# Route the whole design again
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -90,7 +88,26 @@ puts "ECO: routing $rerouted nets again"
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+estimate_parasitics -global_routing
+report_slack "Global routing, estimated"
+
+# Repair against the global routing's estimates
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack "Repaired, estimated"
+
+# Route in detail along the global routes
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 
