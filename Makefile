@@ -51,8 +51,10 @@ grt: platform
 route: platform
 	$(ORFS) route
 
-# Repair of the routed layout against extracted parasitics, in place of 5_route.odb
-ECO_SETUP_MARGIN ?= 0.1
+# Repair of the routed layout on fresh global routes, in place of 5_route.odb
+# The setup margin covers the 0.27 ns by which the extraction after the
+# repair of route_09 fell short of the repair's own estimate.
+ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.05
 
 # The repair runs once: it keeps the routed database as 5_route_pre_eco.odb.
