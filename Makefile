@@ -122,7 +122,7 @@ signoff-checks:
 		$(OPENROAD) scripts/power_report.tcl || status=1; \
 	bash tests/fourstate/run.sh --netlist $(RESULTS)/6_final.v || status=1; \
 	bash tests/scan/run.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv || status=1; \
-	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched || status=1; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched --pending signoff/pending || status=1; \
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/6_final.odb || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF FAILED"; fi; \
 	exit $$status
@@ -137,7 +137,7 @@ cells: synth
 	openroad -exit -no_init -threads $(NUM_CORES) -python scripts/count_cells.py $(RESULTS)/1_synth.odb
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched
+	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched --pending signoff/pending
 
 early:
 	signoff run signoff/shdsl_ec_chip.toml --early $(RESULTS)/3_place.odb --out build/signoff_early

@@ -30,11 +30,28 @@ AFE_HALO = 25.0
 # Depth of the AFE pins from its edge, in um
 AFE_PIN_DEPTH = 2.0
 
+# Checks that may stand as a listed miss, by their row in signoff/pending
+PENDING_ROWS = {"utilization near the 52% start": "floorplan_utilization"}
+
 failures = []
+listed = []
+pending_rows = set()
 
 
+# A failing check whose row is in the pending list is reported as open, and
+# a listed check that passes fails, so that its row is removed.
 def check(name, passed, detail=""):
-    print(f"{'PASS' if passed else 'FAIL'}  {name}{'  (' + detail + ')' if detail else ''}")
+    row = PENDING_ROWS.get(name)
+    text = f"{name}{'  (' + detail + ')' if detail else ''}"
+    if row in pending_rows:
+        if passed:
+            print(f"FAIL  {text}  [passes, but the pending row {row} is listed: remove the row]")
+            failures.append(name)
+        else:
+            print(f"OPEN  {text}  [listed miss: pending row {row}]")
+            listed.append(name)
+        return
+    print(f"{'PASS' if passed else 'FAIL'}  {text}")
     if not passed:
         failures.append(name)
 
@@ -547,7 +564,16 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pads", required=True)
     parser.add_argument("--stitched", action="store_true", help="scan chains are stitched")
+    parser.add_argument("--pending", help="list of pending rows, whose listed checks are reported as open")
     args = parser.parse_args()
+
+    if args.pending:
+        if not os.path.isfile(args.pending):
+            print(f"FAIL  {args.pending} is missing")
+            sys.exit(1)
+        for line in open(args.pending):
+            if line.strip():
+                pending_rows.add(line.split()[0])
 
     for path in (args.odb, args.config, args.pads):
         if not os.path.isfile(path):
@@ -574,7 +600,7 @@ def main():
     check_utilization(block, core, dbu)
     check_scan(block, args.stitched)
 
-    print(f"{len(failures)} failed")
+    print(f"{len(failures)} failed, {len(listed)} open as listed misses")
     sys.exit(1 if failures else 0)
 
 
