@@ -106,7 +106,7 @@ Own checks
    * - ``tests/fourstate/run.sh``
      - In Icarus, from all-X state, no control output is unknown from the middle of the 200 ns reset on, and an ID read returns known bytes; also on a netlist with ``--netlist``
    * - ``scripts/check_floorplan.py``
-     - Outline, utilization, pad order and sides, macro orientation, AFE halo and blockages, core ring, supply connections, routing layers and scan flops
+     - Outline, utilization of the placed design, pad order and sides, macro orientation, AFE halo and blockages, core ring, supply connections, routing layers and scan flops. With ``--pending signoff/pending`` a failing check whose row is listed there is reported as open, and a listed check that passes fails
    * - ``scripts/clock_report.tcl``
      - Insertion from the ``core_clk`` pad to every sink, skew, SRAM clock pins against their capture flops, utilization and clock-pin slew, one corner a run
    * - ``scripts/afe_pin_report.tcl``

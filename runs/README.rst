@@ -193,3 +193,30 @@ threads).
      - 0 router violations; KLayout DRC: M2.j (34.8%), M1Fil.h, M2Fil.h, M3Fil.h in windows holding an AFE
      - 1,233,495 (cells, from the clock report)
      - ``route_07.rst``
+   * - route_08
+     - wire capacitance fitted to the extraction, Metal5 kept 10% in global routing; ``make signoff`` from clean, taken on from the clock tree
+     - -0.461
+     - -2.32 (13 endpoints)
+     - met (+0.068)
+     - 0
+     - 0 router violations; KLayout DRC: M1Fil.h, M2Fil.h in windows holding an AFE
+     - 1,253,650 (cells, from the clock report)
+     - ``route_08.rst``
+   * - route_09
+     - repair after routing on fresh global routes, from the routed database of route_08
+     - -0.169
+     - -0.17 (1 endpoint)
+     - met (+0.068)
+     - 0
+     - 0 router violations; KLayout DRC: M1Fil.h, M2Fil.h in windows holding an AFE
+     - 1,254,401 (cells, from the clock report)
+     - ``route_09.rst``
+   * - route_10
+     - repair margin 0.3 ns, from the routed database of route_08; ``SIGNOFF OPEN``
+     - +0.051
+     - 0
+     - met (+0.059)
+     - 0
+     - 0 router violations; KLayout DRC: M1Fil.h, M2Fil.h in windows holding an AFE
+     - 1,254,484 (cells, from the clock report)
+     - ``route_10.rst``

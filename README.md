@@ -8,38 +8,41 @@ sign-LMS. Residuals and configuration replies go back to the host on an 8-bit
 stream. The chip has 72 pads, runs its core at 133 MHz, and holds eight two-port
 256x32 coefficient banks, two 64x64 history SRAMs and the two AFE hard macros.
 
-<img src="runs/route_07_small.png" alt="Routed shdsl_ec_chip" width="360">
+<img src="runs/route_10_small.png" alt="Routed shdsl_ec_chip" width="360">
 
-The picture is the routed design (run `route_07`): pads all round, the two
+The picture is the routed design (run `route_10`): pads all round, the two
 history SRAMs at the north, two columns of four coefficient banks facing across
 their lane channels, and the two AFEs on the south edge above their pads.
 
 ## Targets and results
 
-The figures are from run `route_07` (`make signoff` on commit `57286a1`,
-recorded in `runs/route_07.rst`) unless the row says otherwise. The commits
-after it change only the scan-link exception in `constraints/func.sdc` and the
-records.
+The figures are from run `route_10` (recorded in `runs/route_10.rst`): the
+routed database that `make signoff` built on commit `cd19b22`, taken on from
+its clock tree on commit `98794fc` (`route_08`), then the repair after routing,
+the finished GDS and views of commit `42d0134`, and `make signoff-checks` on
+commit `51d1986`. The commits after it change only records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol period (tick to ready) | at most 93 cycles | 91 cycles | bench `workload`, signoff `bench` |
 | Loop (last read to sign at every lane) | at most 10 cycles | 10 cycles | bench `workload`, signoff `bench` |
 | Residuals against the reference model | bit-exact | 2,000 ticks exact | bench `workload` |
-| Logic cells (estimate) | about 30,000 | 34,428 standard cells after synthesis (signoff `size` passes, ceiling 60,000) | `route_07` |
-| Core and die | 52% starting utilization | core 1819.2 x 1818.2 um, die 2520 x 2520 um; 72.8% of the core after routing, macros included | `route_07` |
-| Routed setup slack, slow corner | at least 0 | -0.353 ns (12 endpoints, -1.62 ns in all), signoff `slack` | `route_07` |
-| Routed hold slack, every corner and mode | at least 0 | -0.011 ns at fast on one endpoint, met elsewhere | `route_07` |
-| Slew and capacitance limits | none over | 107 slew and 10 capacitance pins over at slow, on the history nets | `route_07` |
-| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.653 slow, 1.812 typ, 1.271 fast | `route_07` |
-| Clock skew | at most 0.7 ns | 0.729 slow, 0.542 typ, 0.400 fast | `route_07` |
-| SRAM clock pins against their flops | at most 0.1 ns early | every pin within | `route_07` |
+| Logic cells (estimate) | about 30,000 | 34,664 standard cells after synthesis (signoff `size` passes, ceiling 60,000) | `route_10` |
+| Core and die | 52% starting utilization | core 1819.2 x 1818.2 um, die 2520 x 2520 um; 60.3% of the core after placement (listed miss, window 47 to 60%), 73.4% after routing, macros included | `route_08`, `route_10` |
+| Routed setup slack, every corner and mode | at least 0 | +0.051 ns, signoff `slack` passes | `route_10` |
+| Routed hold slack, every corner and mode | at least 0 | +0.059 ns, signoff `slack` passes | `route_10` |
+| Slew and capacitance limits | none over | 2 slew pins over at slow (2.536 ns against 2.507 ns, one net); capacitance met | `route_10` |
+| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.517 slow, 1.716 typ, 1.200 fast | `route_10` |
+| Clock skew | at most 0.7 ns | 0.485 slow, 0.369 typ, 0.286 fast | `route_10` |
+| Clock-pin slew | at most 150 ps | met at every corner and mode, signoff `clocks` | `route_10` |
+| SRAM clock pins against their flops | at most 0.1 ns early | every pin within | `route_10` |
 | Host input stream | 10 ns max, 2 ns min input delay | constrained, met | `constraints/func.sdc`, signoff `slack` |
-| Host output stream | valid 12 ns after host_clk into 10 pF | met (+3.21 ns on `host_out_valid`, the first output path in the signoff slow setup report) | `route_07` |
-| AFE pins against their figures | every pin within | all pass at each corner | `route_07` |
-| Static IR drop | 3% per core rail | 1.17% VDD, 1.21% VSS (`scripts/power_report.tcl`, stand-in) | `route_07` |
-| Power | reported | 198.6 mW at typical, 0.2 activity (stand-in) | `route_07` |
-| AFE supply electromigration | within DC limits | worst element 51.8% of its limit | `route_07` |
+| Host output stream | valid 12 ns after host_clk into 10 pF | constrained, met | signoff `slack` |
+| AFE pins against their figures | every pin within | 94 of 94 at each corner | `route_10` |
+| Static IR drop | 3% per core rail | 1.21% and 1.15% (`scripts/power_report.tcl`, stand-in) | `route_10` |
+| Power | reported | 200.9 mW at typical, 0.2 activity (stand-in) | `route_10` |
+| AFE supply electromigration | within DC limits | worst element 51.8% of its limit | `route_10` |
+| Metal density | 35% of the die, 25% in every 800 um window | Metal2 35.1% of the die; three windows holding an AFE outline under 25% | `route_10` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants` |
 | Coverage | 90% of lines and branches | 99.2% and 99.2% | signoff `coverage` |
 
@@ -67,43 +70,52 @@ GDS with seal ring and fill (`make finish`), the hand-off views (`make views`),
 then the whole `signoff run` and the project's own checks: the clock tree and
 AFE pin reports at every corner, the power and IR-drop stand-in
 (`make power-check`), the four-state and scan shift simulations of the final
-netlist, the floorplan and scan-chain check and the AFE supply
-electromigration check. It fails when any of them fails. It took about two and a half hours on
-eight threads (`runs/route_07.rst`).
+netlist, the floorplan and scan-chain check of the placed database and the
+AFE supply electromigration check. It fails when any of them fails; a
+floorplan check whose row is in `signoff/pending` is reported as open instead,
+in CI too. It took about two and a half hours on eight threads
+(`runs/route_07.rst`). `make signoff-checks` runs the sign-off command and the
+checks alone on a finished build, so a build can be taken on from the stage
+that changed.
 
 ## Status
 
-Not signed off, and the RTL is not frozen. The last whole `make signoff` is
-run `route_07` (`runs/route_07.rst`): `SIGNOFF FAIL` with 20 groups passed,
-LVS clean, and the misses listed in `signoff/pending` with their figures.
-Every project script ran on its routed GDS. Run `route_06`
-(`runs/route_06.rst`) is the whole run before it, on the RTL before the split
-multiply.
+Not signed off. The RTL is frozen: no miss of the runs below calls for an RTL
+change. The core is 1819.2 x 1818.2 um at (350, 350) um and the die 2520 x 2520
+um, and the routed design fills 73.4% of the core, macros included (run
+`route_10`).
 
-Since `route_07` the scan link between the clocks is named by the lockup latch
-output in `constraints/func.sdc`. The sign-off timing found no path for the
-earlier form on `route_07`, so its `exceptions` group failed; the new form
-passes `signoff run --early` on the placements of `route_06` and `route_07`.
+Run `route_10` (`runs/route_10.rst`) ended `SIGNOFF OPEN`: 23 groups passed,
+setup and hold are met at every corner in both modes, LVS is clean, and
+everything that failed is listed in `signoff/pending` with its figure. Every
+project script ran on its routed GDS; all pass but the floorplan check's
+utilization, which stands as a listed miss. `route_08` (`runs/route_08.rst`)
+fitted the flow's wire parasitics to the extraction, which brought the
+estimate before routing from 1.8 ns to 0.04 ns of the extraction, and
+`route_09` and `route_10` (`runs/route_09.rst`) made the repair after routing
+work on fresh global routes instead of an extraction that the repair's own
+buffers left incomplete.
+
+The `route_10` build was taken on from the clock tree of a clean `make
+signoff` after a global-routing setting changed, and its repair was run twice
+on the same routed database. A clean `make signoff` of the present commit has
+not been run from start to end; the changes since the clean start act only
+from global routing on.
 
 Open:
 
-- Setup at the slow corner, -0.353 ns on `route_07`: lane 4's update adder.
-  Before the repair after routing the history window loads are worst, because
-  the flow's estimate before routing is 1.8 ns more optimistic than the
-  extraction.
-- Hold, -0.011 ns at the fast corner on one bank data pin: synthesis merged the
-  bank write-data register into the multiplicand register.
-- Slew and capacitance misses on the history nets, and one clock pin over the
-  150 ps clock slew limit at typical.
-- core_clk skew 0.729 ns at the slow corner (`scripts/clock_report.tcl`).
-- Metal2 covers 34.8% of the die against 35%, and Metal1, Metal2 and Metal3
-  density is short in 800 um windows that hold an AFE outline, which has no
-  layout in this GDS (KLayout DRC).
+- Two pins over the slew limit at the slow corner, one net 1% over
+  (`electrical`).
+- Metal1 and Metal2 density is short in 800 um windows that hold an AFE
+  outline (24.1% to 24.4% against 25%), which has no layout in this GDS.
+- The placed design fills 60.3% of the core against the floorplan check's 47
+  to 60% window around the 52% start. The design has grown since the core was
+  sized; the core must be sized again from the present synthesis.
 - The scan shift simulation uses the kit's zero-delay cell models, so a link
-  between clock leaves of different depth can race. It failed on `route_06`
-  and passes on `route_07`. It needs annotated delays.
-- The floorplan check's utilization window (47 to 60%) was written for the
-  placed design, and the final database reads 62.1%.
+  between clock leaves of different depth can race (it failed on `route_06`).
+  Icarus Verilog could not take annotated delays for this netlist.
+- The project's own OpenSTA session (clock report) gives -0.107 ns setup at
+  slow where the sign-off gives +0.051 ns; the cause was not found.
 - Power, IR drop and the gate-level simulation of the final netlist are
   blocked by a fault of the sign-off command's bench builder with the kit's
   analog pad (`tool:` rows); `scripts/power_report.tcl` stands in for power
