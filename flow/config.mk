@@ -55,8 +55,8 @@ export REMOVE_ABC_BUFFERS = 0
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Floorplan: core side from synthesis at 52% utilization, die side = core side + 700 um
-export DIE_AREA = 0 0 2520 2520
-export CORE_AREA = 350 350 2170 2170
+export DIE_AREA = 0 0 2600 2600
+export CORE_AREA = 350 350 2250 2250
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/remove_buffers.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
