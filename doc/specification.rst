@@ -365,13 +365,18 @@ shortening any run that matters.
 The first synthesis at 8 lanes gave 518,062 um2 of standard cells once the
 synthesis buffers were removed, and the macros take 1,173,511 um2 (eight banks of
 702.8 x 137.0 um, two histories of 784.5 x 64.4 um and two AFEs of 420 x
-360 um). At the starting utilization of 52% the core needs 3,253,000 um2, or
-1,804 um square. The tie cells that the floorplan adds for the SRAM tie-offs come
-to about 44,000 um2 more, so the core is 1,819.2 x 1,818.2 um (snapped to the
-site and row grid). The pad rows stand 140 um in from the die edge and are
+360 um). The core was first sized from that synthesis. The design has grown
+since, and the core is sized from the present synthesis: the floorplan holds
+1,870,462 um2 of cells and macros, tie cells included, before the scan flops
+replace the flops. At the starting utilization of 52% that needs
+3,597,000 um2, or 1,897 um square, so the core is set to 1,900 um, which the
+site and row grid snap to 1,899.4 x 1,897.6 um at (350.4, 351.5) um (51.9%).
+Scan replacement adds about 89,000 um2 (54.4% when placement starts), and
+placement repair adds more. The pad rows stand 140 um in from the die edge and are
 180 um deep, which leaves room for the core ring and the pad-to-core routing in
-the 350 um between the die edge and the core. The die is therefore 2,520 um
-square, well above the 2,080 um that 18 pads a side need.
+the 350 um between the die edge and the core. The die is therefore 2,600 um
+square, well above the 2,080 um that 18 pads a side need. Each pair of banks
+faces across a lane channel of 238 um.
 
 The pads follow the data flow. The input stream is on the west edge, the output
 stream and ``irq`` on the east, and the clocks, reset and test pins on the north,
@@ -383,7 +388,7 @@ AFE 1 is mirrored, and its pads run in the reverse order, so that both
 
 The banks stand in two columns of four, lanes 0 to 3 on the west and 4 to 7 on
 the east. Every bank pin is on one long edge, so each pair of banks faces across
-its own lane channel (198 um), the read registers sit at the pins and a lane's
+its own lane channel, the read registers sit at the pins and a lane's
 update and multiply run along the channel. Every lane has its own registers for
 the broadcast address, sign, step and window bits, and a multiplicand register
 of its own beside the multiplier, so that no bank pin or multiplier input is

@@ -138,9 +138,12 @@ say(f"GatPoly density {density(5):.1f}%")
 # Every 800 um window needs 25% and the die 35%, with nothing in the AFE
 # outlines and nothing up to Metal4 in the SRAMs. Metal1 and Metal2 hold the
 # least wiring of their own, so their fill comes as close as the rules allow
-# (0.42 um) in squares 0.6 um apart; above, squares 1 um apart keep 1 um from
-# the wiring. Fill squares are at most 5 um wide.
-for number, name, distance, space, area in ((8, "metal1", 0.42, 0.6, allowed_metal), (10, "metal2", 0.42, 0.6, allowed_metal),
+# (0.42 um), to the wiring and to each other. The windows that hold an AFE
+# outline, which has no metal in this layout, had 24.1% of Metal1 and 24.4% of
+# Metal2 with squares 0.6 um apart (route_10), and 26.7% and 26.0% with squares
+# 0.42 um apart on the same layout. Above, squares 1 um apart keep 1 um from the
+# wiring. Fill squares are at most 5 um wide.
+for number, name, distance, space, area in ((8, "metal1", 0.42, 0.42, allowed_metal), (10, "metal2", 0.42, 0.42, allowed_metal),
                                             (30, "metal3", 0.6, 0.6, allowed_metal), (50, "metal4", 1.0, 1.0, allowed_metal),
                                             (67, "metal5", 1.0, 1.0, allowed_upper)):
     keepout = (shapes(number, 0) + shapes(number, 2)).sized(um(distance))
