@@ -33,8 +33,12 @@ switch $corner {
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the libraries and the database
+# The standard cells come from the flow's platform, as in placement, repair
+# and the sign-off timing. The kit's own copy is a later revision whose pin
+# capacitances are ranges, which put this session 0.158 ns of setup slack
+# below the sign-off timing on the same parasitics (route_10).
 suppress_message STA 1212
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
