@@ -31,7 +31,12 @@ proc rise_arrival {pin} {
 # Split long tree nets
 # The tree builder leaves a few branches over 600 um long, whose far loads see
 # a 0.25 ns clock slew at the typical corner. Those loads get a buffer of
-# their own at their centre.
+# their own at their centre. Where that centre lies more than twice the reach
+# from the driver, the wire to the new buffer is itself too long: a host_clk
+# branch whose far buffer stood 1,200 um from its driver left 234 ps of slew
+# on the driver's own loads at the typical corner (route_11). Such a split
+# gets repeaters on the way, evenly spaced, so that no stretch is longer than
+# the reach.
 set reach [expr {450 * $dbu}]
 set split 0
 foreach net [$block getNets] {
@@ -63,8 +68,11 @@ foreach net [$block getNets] {
     incr sum_x $x
     incr sum_y $y
   }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] [$net getName]_far_buffer]
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setLocation $centre_x $centre_y
   $buffer setPlacementStatus PLACED
   set far_net [odb::dbNet_create $block [$net getName]_far]
   $far_net setSigType CLOCK
@@ -72,8 +80,27 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $far_net
   }
-  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $far_net
+  set repeaters 0
+  if {$distance > 2 * $reach} {
+    set repeaters [expr {int(ceil(double($distance) / $reach)) - 1}]
+  }
+  set feed $net
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] [$net getName]_far_repeater_$index]
+    $repeater setLocation [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}] \
+      [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]
+    $repeater setPlacementStatus PLACED
+    set stretch [odb::dbNet_create $block [$net getName]_far_$index]
+    $stretch setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $stretch
+    set feed $stretch
+  }
+  [$buffer findITerm A] connect $feed
+  puts [format "Split %s: %d far loads, %.0f um from the driver, %d repeaters" [$net getName] [llength $far] \
+    [expr {double($distance) / $dbu}] $repeaters]
   incr split
 }
 puts "Split $split long tree nets"
