@@ -36,8 +36,9 @@ proc rise_arrival {pin} {
 # branch whose far buffer stood 1,200 um from its driver left 234 ps of slew
 # on the driver's own loads at the typical corner (route_11). Such a split
 # gets repeaters on the way, evenly spaced, so that no stretch is longer than
-# the reach.
+# 600 um; the 765 um branch behind that far buffer met the limit.
 set reach [expr {450 * $dbu}]
+set stretch_limit [expr {600 * $dbu}]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -83,7 +84,7 @@ foreach net [$block getNets] {
   [$buffer findITerm X] connect $far_net
   set repeaters 0
   if {$distance > 2 * $reach} {
-    set repeaters [expr {int(ceil(double($distance) / $reach)) - 1}]
+    set repeaters [expr {int(ceil(double($distance) / $stretch_limit)) - 1}]
   }
   set feed $net
   for {set index 1} {$index <= $repeaters} {incr index} {
