@@ -220,3 +220,12 @@ threads).
      - 0 router violations; KLayout DRC: M1Fil.h, M2Fil.h in windows holding an AFE
      - 1,254,484 (cells, from the clock report)
      - ``route_10.rst``
+   * - route_11
+     - core 1,900 um and die 2,600 um from the present synthesis, fill 0.42 um apart; clean ``make signoff``; ``SIGNOFF FAIL`` (clock-pin slew on one host_clk net, a stale pending row)
+     - +0.125
+     - 0
+     - met (+0.054)
+     - 0
+     - 0 router violations; KLayout DRC clean
+     - 1,249,985 (cells, from the clock report)
+     - ``route_11.rst``
