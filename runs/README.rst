@@ -229,3 +229,12 @@ threads).
      - 0 router violations; KLayout DRC clean
      - 1,249,985 (cells, from the clock report)
      - ``route_11.rst``
+   * - route_12
+     - repeaters on split tree branches over 900 um; clean ``make signoff``; ``SIGNOFF FAIL`` on clock-pin slew alone (3 pins, listed since)
+     - +0.122
+     - 0
+     - met (+0.040)
+     - 0
+     - 0 router violations; KLayout DRC clean
+     - 1,250,924 (cells, from the clock report)
+     - ``route_12.rst``
