@@ -238,3 +238,21 @@ threads).
      - 0 router violations; KLayout DRC clean
      - 1,250,924 (cells, from the clock report)
      - ``route_12.rst``
+   * - route_13
+     - trial, from the placed database of route_12: far tree loads grouped by place, host_clk reach 300 um (not kept)
+     - +0.131
+     - 0
+     - -0.026 (scan-shift, fast)
+     - 0
+     - 0 router violations; KLayout DRC clean
+     - not read
+     - ``route_13.rst``
+   * - route_14
+     - trial, as route_13 and loads across a macro counted as far; clock-pin slew met, scan shift simulation fails (not kept)
+     - +0.249
+     - 0
+     - -0.022 (scan-shift, fast)
+     - 0
+     - 0 router violations; KLayout DRC clean
+     - not read
+     - ``route_14`` in ``route_13.rst``

@@ -97,7 +97,10 @@ the first clean run on the resized core, failed on three clock pins too.
 Open:
 
 - Clock-pin slew: three pins of `route_12`, on tree nets whose loads lie
-  across a bank from their driver (signoff `clocks`).
+  across a bank from their driver (signoff `clocks`). A tree completion that
+  groups far loads met the limit on `route_14` but took the scan-shift hold
+  of an output FIFO crossing 22 ps below zero and broke the scan shift
+  simulation, so it was not kept (`runs/route_13.rst`).
 - The scan shift simulation uses the kit's zero-delay cell models, so a link
   between clock leaves of different depth can race (it failed on `route_06`).
   Icarus Verilog could not take annotated delays for this netlist.
