@@ -14,6 +14,8 @@ BANK = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 HISTORY = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 AFE = "afe_line"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+UPPER_LAYERS = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+PAD_MASTERS = ("sg13g2_IOPad", "bondpad")
 AFE_SUPPLIES = {"AVDD12", "AVDD33", "AVSS"}
 
 # Utilization window
@@ -558,14 +560,200 @@ def check_scan(block, stitched):
           f"{len(missing)} off, {len(repeated)} on two, e.g. {(missing + repeated)[:2]}")
 
 
+def wire_shapes(wire):
+    """Kind, name, layers and box of every shape of a routed wire"""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    patches = None
+    layer = None
+    rule = None
+    half = 0
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            rule = None
+            half = layer.getWidth() // 2
+            point = None
+        elif opcode == odb.dbWireDecoder.RULE:
+            layer_rule = decoder.getRule()
+            rule = layer_rule.getNonDefaultRule()
+            half = layer_rule.getWidth() // 2
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if opcode == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()[:2]
+                reach = half
+            else:
+                x, y, reach = decoder.getPoint_ext()[:3]
+            if point is not None and (x, y) != point[:2]:
+                yield "wire", layer.getName(), [layer.getName()], segment_box(point, (x, y, reach), half)
+            point = (x, y, reach)
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            bounds = via.getBBox()
+            box = (point[0] + bounds.xMin(), point[1] + bounds.yMin(), point[0] + bounds.xMax(), point[1] + bounds.yMax())
+            yield "via", via.getName(), via_layers(via), box
+            layer = decoder.getLayer()
+            layer_rule = rule.getLayerRule(layer) if rule is not None else None
+            half = (layer_rule or layer).getWidth() // 2
+            point = (point[0], point[1], half)
+        elif opcode == odb.dbWireDecoder.RECT:
+            if patches is None:
+                patches = raw_patches(wire)
+            deltas = next(patches)
+            box = (point[0] + deltas[0], point[1] + deltas[1], point[0] + deltas[2], point[1] + deltas[3])
+            yield "patch", layer.getName(), [layer.getName()], box
+
+
+# The Python decoder cannot return the corners of a patch (RECT), so they are
+# read from the raw wire data, in which the RECT opcode (14 in the low five
+# bits) holds the first corner offset and three operands follow it.
+def raw_patches(wire):
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            yield [wire.getData(index + step) for step in range(4)]
+
+
+def via_layers(via):
+    layers = {shape.getTechLayer().getName() for shape in via.getBoxes()}
+    return sorted(layers | {via.getBottomLayer().getName(), via.getTopLayer().getName()})
+
+
+def segment_box(start, end, half):
+    """Box of a wire segment, each end carried past its point by its extension"""
+    low, high = sorted([start, end])
+    if low[1] == high[1]:
+        return (low[0] - low[2], low[1] - half, high[0] + high[2], low[1] + half)
+    low, high = sorted([start, end], key=lambda point: point[1])
+    if low[0] == high[0]:
+        return (low[0] - half, low[1] - low[2], low[0] + half, high[1] + high[2])
+    reach = max(half, start[2], end[2])
+    return (min(start[0], end[0]) - reach, min(start[1], end[1]) - reach,
+            max(start[0], end[0]) + reach, max(start[1], end[1]) + reach)
+
+
+def swire_shapes(swire):
+    for wire_box in swire.getWires():
+        box = (wire_box.xMin(), wire_box.yMin(), wire_box.xMax(), wire_box.yMax())
+        if wire_box.isVia():
+            via = wire_box.getTechVia() or wire_box.getBlockVia()
+            yield "special via", via.getName(), via_layers(via), box
+        else:
+            layer = wire_box.getTechLayer().getName()
+            yield "special wire", layer, [layer], box
+
+
+def within_outlines(box, outlines):
+    """Whether a box lies inside the union of the outlines"""
+    pieces = [box]
+    for outline in outlines:
+        remaining = []
+        for piece in pieces:
+            if not overlaps(piece, outline):
+                remaining.append(piece)
+                continue
+            x0, y0, x1, y1 = piece
+            if x0 < outline[0]:
+                remaining.append((x0, y0, outline[0], y1))
+                x0 = outline[0]
+            if x1 > outline[2]:
+                remaining.append((outline[2], y0, x1, y1))
+                x1 = outline[2]
+            if y0 < outline[1]:
+                remaining.append((x0, y0, x1, outline[1]))
+            if y1 > outline[3]:
+                remaining.append((x0, outline[3], x1, y1))
+        pieces = remaining
+    return not pieces
+
+
+def check_routed_layers(block, dbu):
+    tech = block.getTech()
+    names = [layer.getName() for layer in tech.getLayers()]
+    above = names[names.index("Metal5") + 1:] if "Metal5" in names else []
+    check("layers above Metal5 are TopVia1 to TopMetal2", above == UPPER_LAYERS, " ".join(above) or "no Metal5")
+
+    # Outlines of the pad and bond-pad cells
+    outlines = []
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(PAD_MASTERS):
+            bounds = inst.getBBox()
+            outlines.append((bounds.xMin(), bounds.yMin(), bounds.xMax(), bounds.yMax()))
+    print(f"      {len(outlines)} pad and bond-pad cells")
+
+    # Signal shapes above Metal5
+    checked = 0
+    in_pads = 0
+    offenders = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        checked += 1
+        shapes = []
+        if net.getWire() is not None:
+            shapes = list(wire_shapes(net.getWire()))
+        for swire in net.getSWires():
+            shapes += list(swire_shapes(swire))
+        for kind, name, layers, box in shapes:
+            if not set(layers) & set(UPPER_LAYERS):
+                continue
+            # The stub that joins an analog net to its bond pad crosses from
+            # the bond pad into the pad cell, so the outlines count together.
+            if within_outlines(box, outlines):
+                in_pads += 1
+                continue
+            offenders.append(net.getName())
+            corners = [f"{um(value, dbu):.3f}" for value in box]
+            print(f"      {net.getName()}  {kind} {name}  ({corners[0]}, {corners[1]}) ({corners[2]}, {corners[3]}) um  "
+                  f"on {' '.join(layer for layer in UPPER_LAYERS if layer in layers)}")
+    print(f"      {checked} signal and clock nets, {in_pads} shapes above Metal5 inside pad cells")
+    count = len(offenders)
+    nets = len(set(offenders))
+    check("signal wiring on Metal1 to Metal5 outside the pads", not offenders,
+          f"{count} shape{'' if count == 1 else 's'} above Metal5 on {nets} net{'' if nets == 1 else 's'}")
+
+
+def read_block(path):
+    """Top block of a database, or None when the file cannot be read"""
+    if not os.path.isfile(path):
+        print(f"FAIL  {path} is missing")
+        return None
+
+    # Try the file in a child first: read_db aborts the whole process on a
+    # damaged database, which would end the check without a FAIL line.
+    sys.stdout.flush()
+    child = os.fork()
+    if child == 0:
+        trial = odb.dbDatabase.create()
+        odb.read_db(trial, path)
+        os._exit(0 if trial.getChip() is not None and trial.getChip().getBlock() is not None else 1)
+    _, status = os.waitpid(child, 0)
+    if status != 0:
+        print(f"FAIL  {path} is not a readable database with a block")
+        return None
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--pads", required=True)
+    parser.add_argument("--odb", help="placed database")
+    parser.add_argument("--config")
+    parser.add_argument("--pads")
     parser.add_argument("--stitched", action="store_true", help="scan chains are stitched")
     parser.add_argument("--pending", help="list of pending rows, whose listed checks are reported as open")
+    parser.add_argument("--routed", help="routed database, whose signal wiring must stay on Metal1 to Metal5")
     args = parser.parse_args()
+    if not args.odb and not args.routed:
+        parser.error("give --odb, --routed or both")
+    if args.odb and not (args.config and args.pads):
+        parser.error("--odb needs --config and --pads")
 
     if args.pending:
         if not os.path.isfile(args.pending):
@@ -575,30 +763,38 @@ def main():
             if line.strip():
                 pending_rows.add(line.split()[0])
 
-    for path in (args.odb, args.config, args.pads):
-        if not os.path.isfile(path):
-            print(f"FAIL  {path} is missing")
+    if args.odb:
+        for path in (args.config, args.pads):
+            if not os.path.isfile(path):
+                print(f"FAIL  {path} is missing")
+                sys.exit(1)
+        settings = read_settings(args.config)
+        order = read_pad_order(args.pads)
+        block = read_block(args.odb)
+        if block is None:
             sys.exit(1)
+        dbu = block.getDbUnitsPerMicron()
+        print(f"Checking {args.odb}")
 
-    settings = read_settings(args.config)
-    order = read_pad_order(args.pads)
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    print(f"Checking {args.odb}")
+        check_settings(settings)
+        _, core = check_outline(block, settings, dbu)
+        pads = check_pads(block, order, core, dbu)
+        banks = check_banks(block, core, dbu)
+        check_histories(block, banks, dbu)
+        check_afes(block, pads, core, dbu)
+        check_macros_legal(block, core, dbu)
+        check_supplies(block)
+        check_ring(block, core, dbu)
+        check_utilization(block, core, dbu)
+        check_scan(block, args.stitched)
 
-    check_settings(settings)
-    _, core = check_outline(block, settings, dbu)
-    pads = check_pads(block, order, core, dbu)
-    banks = check_banks(block, core, dbu)
-    check_histories(block, banks, dbu)
-    check_afes(block, pads, core, dbu)
-    check_macros_legal(block, core, dbu)
-    check_supplies(block)
-    check_ring(block, core, dbu)
-    check_utilization(block, core, dbu)
-    check_scan(block, args.stitched)
+    if args.routed:
+        block = read_block(args.routed)
+        if block is None:
+            failures.append(args.routed)
+        else:
+            print(f"Checking layers in {args.routed}")
+            check_routed_layers(block, block.getDbUnitsPerMicron())
 
     print(f"{len(failures)} failed, {len(listed)} open as listed misses")
     sys.exit(1 if failures else 0)

@@ -8,9 +8,9 @@ cells = 60000
 [limits]
 ir_drop_pct = 3
 
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal2"
+# Signal routing on Metal1 to Metal5 is held by the project's own check of the
+# routed database: the routing check counts ports, and every port of this
+# padded chip is its bond pad on TopMetal2.
 
 [decks]
 density = true
@@ -75,3 +75,8 @@ max = 93
 [[goal]]
 figure = "bench_max_loop_cycles"
 max = 10
+
+# Outline at RTL freeze: core 1900 um square at 52% starting utilization, pad ring 350 um
+[[goal]]
+figure = "die_area_um2"
+max = 6760000

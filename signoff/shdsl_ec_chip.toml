@@ -11,6 +11,10 @@ synth = "$flow/results/ihp-sg13g2/shdsl_ec_chip/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/shdsl_ec_chip/base/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/shdsl_ec_chip/base/6_final.gds"
 
+# Cells that simulate from a model of their own
+[sim]
+models = ["tests/models/sg13g2_IOPadAnalog.sv"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
