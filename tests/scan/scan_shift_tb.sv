@@ -9,9 +9,8 @@ module scan_shift_tb;
   localparam real INPUT_DELAY_NS = 5.0;
   localparam real STROBE_NS = 30.0;
   localparam int RESET_CYCLES = 4;
-  localparam int MARGIN = 64;
-  localparam int PROGRESS_CYCLES = 500;
-  localparam int REPORT_LIMIT = 10;
+  localparam int CHECK_CYCLES = 64;
+  localparam int PROGRESS_CYCLES = 250;
 
   logic clock;
   logic rst_n;
@@ -71,15 +70,21 @@ module scan_shift_tb;
   int length [CHAINS];
   int errors [CHAINS];
   int checked [CHAINS];
+  int first_wrong [CHAINS];
+  int wrong_cycle [CHAINS];
+  logic wrong_q [CHAINS];
+  logic wrong_expected [CHAINS];
   logic [CHAINS-1:0] pattern [$];
   int failures = 0;
   int cycles;
 
-  // Count a failure, reporting the first few
+  // Stages of the chain list
+  `include "scan_stages.svh"
+
+  // Count a failure
   task automatic fail(input string message);
     failures++;
-    if (failures <= REPORT_LIMIT)
-      $display("[%0t] FAIL %s", $time, message);
+    $display("[%0t] FAIL %s", $time, message);
   endtask
 
   // Clock at 25 MHz
@@ -107,7 +112,7 @@ module scan_shift_tb;
         longest = length[chain];
       $display("chain %0d: %0d flops expected", chain, length[chain]);
     end
-    cycles = 2 * longest + MARGIN;
+    cycles = longest + CHECK_CYCLES;
 
     // Make a pseudo-random pattern for each chain
     // A repeating pattern would also pass a chain that is a whole number of
@@ -116,6 +121,7 @@ module scan_shift_tb;
       lfsr[chain] = 16'hACE1 + 16'h1111 * chain;
       errors[chain] = 0;
       checked[chain] = 0;
+      first_wrong[chain] = -1;
     end
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -138,52 +144,76 @@ module scan_shift_tb;
     rst_n = 1'b1;
     repeat (2) @(posedge clock);
 
-    // Flush the chains with zeros
-    // Flops without a reset come out of it unknown.
-    $display("flushing %0d cycles", longest + MARGIN);
-    repeat (longest + MARGIN) @(posedge clock);
-    #(STROBE_NS);
-    if (scan_out !== 4'b0000)
-      fail($sformatf("scan_out %b after the flush, expected 0000", scan_out));
-    @(posedge clock);
-
     // Shift each pattern through its chain
-    $display("shifting %0d cycles", cycles);
+    // The scan flops have no reset, so nothing is judged until the pattern has
+    // filled the chain, and an unknown bit counts as a mismatch. Once full,
+    // every stage is compared as well, which finds a wrong link without
+    // shifting the whole chain out.
+    $display("shifting %0d cycles, checking scan_out and all %0d stages in the last %0d", cycles, STAGES, CHECK_CYCLES);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(INPUT_DELAY_NS);
       scan_in = pattern[cycle];
       #(STROBE_NS - INPUT_DELAY_NS);
       for (int chain = 0; chain < CHAINS; chain++)
         strobe(chain, cycle);
+      if (cycle >= cycles - CHECK_CYCLES)
+        check_stages(cycle);
       if ((cycle + 1) % PROGRESS_CYCLES == 0)
-        $display("cycle %0d: mismatches %0d %0d %0d %0d", cycle + 1, errors[0], errors[1], errors[2], errors[3]);
+        $display("cycle %0d of %0d: mismatches %0d %0d %0d %0d", cycle + 1, cycles, errors[0], errors[1], errors[2], errors[3]);
       @(posedge clock);
     end
 
     // Verdict
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d: %0d flops, %0d bits checked, %0d mismatches", chain, length[chain], checked[chain], errors[chain]);
-      if (checked[chain] < length[chain] + MARGIN)
+      $display("chain %0d: %0d flops, %0d bits checked at scan_out, %0d mismatches, %0s", chain, length[chain], checked[chain], errors[chain],
+               first_wrong[chain] < 0 ? "stages in order" : "stages out of order");
+      if (checked[chain] < CHECK_CYCLES)
         fail($sformatf("chain %0d: only %0d bits checked", chain, checked[chain]));
+      if (errors[chain] > 0)
+        fail($sformatf("chain %0d: %0d of %0d bits wrong at scan_out", chain, errors[chain], checked[chain]));
+      if (first_wrong[chain] >= 0)
+        fail($sformatf("chain %0d position %0d (%s): Q %b at cycle %0d, expected %b; the link into it is broken or the chain list is out of order",
+                       chain, stage_position[first_wrong[chain]], stage_name[first_wrong[chain]], wrong_q[chain], wrong_cycle[chain], wrong_expected[chain]));
     end
     if (failures == 0)
       $display("SCAN PASS");
     else
-      $display("SCAN FAIL (%0d failures)", failures);
+      $display("SCAN FAIL (%0d %0s)", failures, failures == 1 ? "failure" : "failures");
     $finish;
   end
 
   // Compare scan_out with the bit shifted in one chain length earlier
-  // Until then the chain shifts out the zeros of the flush.
   task automatic strobe(input int chain, input int cycle);
     logic [CHAINS-1:0] sent;
-    logic expected;
-    sent = cycle < length[chain] ? '0 : pattern[cycle - length[chain]];
-    expected = sent[chain];
+    if (cycle < length[chain])
+      return;
+    sent = pattern[cycle - length[chain]];
     checked[chain]++;
-    if (scan_out[chain] !== expected) begin
+    if (scan_out[chain] !== sent[chain]) begin
       errors[chain]++;
-      fail($sformatf("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected));
+      if (errors[chain] == 1)
+        fail($sformatf("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], sent[chain]));
+    end
+  endtask
+
+  // Compare every stage with the bit it must hold, keeping the first wrong one of each chain
+  task automatic check_stages(input int cycle);
+    sample_stages();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      int chain;
+      int sent;
+      logic [CHAINS-1:0] bits;
+      chain = stage_chain[stage];
+      sent = cycle - stage_lag[stage];
+      if (sent < 0)
+        continue;
+      bits = pattern[sent];
+      if (stage_q[stage] !== bits[chain] && (first_wrong[chain] < 0 || stage < first_wrong[chain])) begin
+        first_wrong[chain] = stage;
+        wrong_cycle[chain] = cycle;
+        wrong_q[chain] = stage_q[stage];
+        wrong_expected[chain] = bits[chain];
+      end
     end
   endtask
 
