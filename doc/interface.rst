@@ -440,7 +440,10 @@ Resets
 ``rst_n`` resets the whole chip. It asserts at once and is released through a
 synchronizer in each clock domain, two cycles of that domain's clock after the
 pin rises. It must be held low for at least 200 ns with both clocks running.
-After its release the canceler clears its memories, which takes 80 core cycles:
+The canceler's own reset is registered once more, so it leaves reset one core
+cycle after the rest of the core domain, at the third ``core_clk`` edge after the
+pin rises. A strobe up to that edge is not seen. After its release the canceler clears its
+memories, which takes 80 core cycles:
 every history word and words 0 to 79 of every bank are written with zero. The
 input stream is taken from the first ``host_clk`` cycle after the release in that
 domain. Ticks that come during the clear start no pass. The packet engine keeps

@@ -359,6 +359,7 @@ package shdsl_ec_bench_pkg;
     // Residual checking against the reference model and the vectors
 
     static int next_tick;
+    static int last_flags;
     static bit model_on;
     static bit expect_pass;
     static bit idle_allowed;
@@ -400,6 +401,7 @@ package shdsl_ec_bench_pkg;
       e1 = int'($signed(e1_bits[15:0]));
       residuals++;
       residuals_total++;
+      last_flags = flags;
       if (seq != expected_seq)
         fail($sformatf("RESIDUAL sequence %0d, expected %0d", seq, expected_seq));
       expected_seq = (seq + 1) % 256;
@@ -597,10 +599,11 @@ package shdsl_ec_bench_pkg;
 
     // Resets
 
-    static task assert_chip_reset();
+    static task assert_chip_reset(bit keep_conversions = 0);
       test_level = 0;
       set_reset(0);
-      afe_channel_pkg::stop_conversions();
+      if (!keep_conversions)
+        afe_channel_pkg::stop_conversions();
       flush_input();
       requests.delete();
       coef_reads.delete();
@@ -1654,6 +1657,345 @@ package shdsl_ec_bench_pkg;
       check_reg("CONTROL after test mode", REG_CONTROL, 0);
     endtask
 
+    // Minimum-length reset run
+
+    localparam longint RESET_MIN_PS = 200000;
+    localparam longint EDGE_CLEARANCE_PS = 400;
+    localparam int RELEASE_EDGES = 3;
+
+    static bit reset_noise;
+    static int noise_bytes;
+    static longint quiet_until_ps;
+    static longint host_phase_ps;
+    static longint core_phase_ps;
+
+    // Read $realtime through a variable, because a cast in place gives whole ns
+    // in Verilator 5.046 and the releases here need picoseconds.
+    static function longint exact_ps();
+      realtime now;
+      now = $realtime;
+      return longint'(now * 1000.0);
+    endfunction
+
+    static task wait_until(longint time_ps);
+      if (time_ps > exact_ps())
+        #((time_ps - exact_ps()) / 1000.0);
+    endtask
+
+    // Take each clock's phase once
+    static task measure_phases();
+      @(host_edge);
+      host_phase_ps = exact_ps();
+      @(core_edge);
+      core_phase_ps = exact_ps();
+    endtask
+
+    static function bit near_edge(longint time_ps);
+      longint host_offset;
+      longint core_offset;
+      host_offset = (time_ps - host_phase_ps) % HOST_PS;
+      core_offset = (time_ps - core_phase_ps) % core_ps;
+      return host_offset < EDGE_CLEARANCE_PS || host_offset > HOST_PS - EDGE_CLEARANCE_PS
+          || core_offset < EDGE_CLEARANCE_PS || core_offset > core_ps - EDGE_CLEARANCE_PS;
+    endfunction
+
+    // Release 200 ns after held_from_ps, moved up to 1.6 ns later where that would
+    // meet a clock edge, because a release on an edge leaves the first cycle undefined.
+    static function longint release_time(longint held_from_ps);
+      longint release_ps;
+      release_ps = held_from_ps + RESET_MIN_PS;
+      while (near_edge(release_ps))
+        release_ps += 100;
+      return release_ps;
+    endfunction
+
+    // Assert rst_n now, with start-of-packet bytes on the input until the release
+    static task assert_min_reset(bit keep_conversions = 0);
+      assert_chip_reset(keep_conversions);
+      reset_noise = 1;
+      quiet_until_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+    endtask
+
+    // Release, stop the conversions first if stop_ps is given, and return at the
+    // release in the host domain
+    static task release_min_reset(longint held_from_ps, longint stop_ps, output longint low_ps);
+      longint release_ps;
+      release_ps = release_time(held_from_ps);
+      if (stop_ps > 0) begin
+        wait_until(stop_ps);
+        afe_channel_pkg::stop_conversions();
+      end
+      wait_until(release_ps);
+      set_reset(1);
+      low_ps = release_ps - held_from_ps;
+      host_cycles(2);
+      reset_noise = 0;
+      quiet_until_ps = exact_ps() + 1500;
+    endtask
+
+    // Reads from the first host cycle after the release
+    static task first_access(string label);
+      int ids [4];
+      int addresses [4];
+      int wanted [4];
+      int data;
+      addresses = '{REG_STATUS, REG_PKT_ERRORS, REG_IRQ_STATUS, REG_STEP};
+      wanted = '{16'h0001, 0, 0, 0};
+      foreach (ids[i])
+        ids[i] = reg_read_request(addresses[i]);
+      wait_all_replies(20000);
+      checks++;
+      foreach (ids[i]) begin
+        data = reply_data.exists(ids[i]) ? reply_data[ids[i]] : -1;
+        if (data != wanted[i])
+          fail($sformatf("%s: register 0x%02h read 0x%0h right after the reset, expected 0x%0h", label, addresses[i], data, wanted[i]));
+      end
+    endtask
+
+    // Power-up from random contents, rst_n released 200 ns after the first host edge
+    static task power_up_reset();
+      longint low_ps;
+      reset_noise = 1;
+      quiet_until_ps = 64'h7FFF_FFFF_FFFF_FFFF;
+      measure_phases();
+      release_min_reset(host_phase_ps, 0, low_ps);
+      afe_channel_pkg::clear_logs();
+      $display("power-up reset held %0d ps after the first host edge, %0d start bytes on the input", low_ps, noise_bytes);
+      first_access("power-up reset");
+      pass_check("power-up reset: first-cycle reads give STATUS 0x0001 and no byte taken in reset");
+
+      // Reset values and the memory clear
+      check_reg("ID", REG_ID, 16'hEC08);
+      check_reg("CONTROL", REG_CONTROL, 0);
+      check_reg("IRQ_ENABLE", REG_IRQ_ENABLE, 0);
+      check_reg("PASS_CYCLES", REG_PASS_CYCLES, 0);
+      check_reg("LOOP_CYCLES", REG_LOOP_CYCLES, 0);
+      check_counters_clear();
+      check_dc();
+      wait_clear();
+      for (int t = 0; t < 640; t += 5)
+        coef_read_paced(t / 8, t % 8);
+      wait_all_replies();
+      canceler_model_pkg::settle();
+      check_coef_reads(1);
+      pass_check("power-up reset: pass words read as zero after the clear");
+    endtask
+
+    // Chip reset at random points of random traffic, conversions running into the reset
+    static task traffic_resets(int count);
+      longint assert_ps;
+      longint low_ps;
+      longint value;
+      string label;
+      int tap;
+      int late_codes;
+      int strobes;
+      int strobes_in_reset;
+      strobes_in_reset = 0;
+      for (int n = 0; n < count; n++) begin
+        label = $sformatf("traffic reset %0d", n);
+        zero_estimate_next = 1;
+        reg_write(REG_IRQ_ENABLE, 16'h0020);
+        start_traffic(3, 16'h2233 + 16'h1111 * (n % 3));
+        wait_ticks(4);
+
+        // Leave a coefficient, a packet error and irq behind
+        tap = $urandom_range(639);
+        value = 64'sh0010_0000 + $urandom_range(16'hFFFF);
+        void'(coef_write(tap / 8, tap % 8, value));
+        stage(8'hE5);
+        void'(queue_staged());
+        wait_ticks(3 + $urandom_range(4));
+        expect_equal({label, ": irq before the reset"}, irq_level, 1);
+
+        // Odd resets hold a strobe, even ones land anywhere in a symbol
+        wait_strobe();
+        if (n % 2)
+          assert_ps = next_tick_ps() - 1000 * longint'($urandom_range(30, 150));
+        else
+          assert_ps = exact_ps() + 1000 * longint'($urandom_range(1, 690));
+        wait_until(assert_ps);
+        assert_ps = exact_ps();
+        strobes = afe_channel_pkg::strobe_ps[0].size();
+        assert_min_reset(1);
+        release_min_reset(assert_ps, assert_ps + RESET_MIN_PS - 40000, low_ps);
+        strobes = afe_channel_pkg::strobe_ps[0].size() - strobes;
+        if (strobes > 0)
+          strobes_in_reset++;
+        $display("%s: held %0d ps from %0d ns after a tick, %0d strobes in it", label, low_ps,
+                 (assert_ps - afe_channel_pkg::strobe_ps[0][afe_channel_pkg::strobe_ps[0].size() - 1 - strobes]) / 1000, strobes);
+        expect_equal({label, ": irq at the release"}, irq_level, 0);
+        first_access(label);
+        check_reg({label, ": CONTROL"}, REG_CONTROL, 0);
+        check_reg({label, ": GAP_ERRORS"}, REG_GAP_ERRORS, 0);
+        check_reg({label, ": TX_UNDERRUNS"}, REG_TX_UNDERRUNS, 0);
+        check_reg({label, ": TX_OVERFLOWS"}, REG_TX_OVERFLOWS, 0);
+        check_reg({label, ": IN_OVERFLOWS"}, REG_IN_OVERFLOWS, 0);
+        check_dc();
+
+        // No code, tick or packet from the strobes in the reset
+        late_codes = 0;
+        for (int p = 0; p < 2; p++)
+          foreach (afe_channel_pkg::code_ps[p][i])
+            if (afe_channel_pkg::code_ps[p][i] > assert_ps)
+              late_codes++;
+        expect_equal({label, ": codes taken after the assertion"}, late_codes, 0);
+        expect_equal({label, ": RESIDUAL packets after the reset"}, residuals, 0);
+        check_traffic_codes();
+
+        // The coefficient is cleared
+        wait_clear();
+        coef_read(tap / 8, tap % 8, value);
+        expect_equal($sformatf("%s: tap %0d after the clear", label, tap), value, 0);
+      end
+      zero_estimate_next = 1;
+      start_traffic(3, 16'h2233);
+      wait_ticks(20);
+      stop_ticks();
+      check_traffic_codes();
+      checks++;
+      if (strobes_in_reset < count / 2)
+        fail($sformatf("only %0d of %0d traffic resets held a strobe", strobes_in_reset, count));
+      else
+        $display("check %0d of %0d traffic resets held a strobe: ok", strobes_in_reset, count);
+    endtask
+
+    // One strobe, captured at each core edge from the first after the pin rises.
+    // Those after the release in the core domain are ticks in the clear.
+    static task strobe_release_sweep();
+      longint assert_ps;
+      longint capture_ps;
+      longint low_ps;
+      longint seen_ps;
+      int strobes;
+      for (int cycle = 1; cycle <= RELEASE_EDGES + 3; cycle++) begin
+        @(host_edge);
+        assert_ps = exact_ps() + 1000 * longint'($urandom_range(1, 18)) + 250;
+        capture_ps = release_time(assert_ps);
+        capture_ps = core_phase_ps + ((capture_ps - core_phase_ps) / core_ps + cycle) * core_ps;
+        strobes = afe_channel_pkg::strobe_ps[0].size();
+        wait_until(assert_ps);
+        assert_min_reset();
+
+        // The model's strobe reaches the chip three and a half core cycles after its conversion
+        afe_channel_pkg::start_conversions(capture_ps - 3 * core_ps - core_ps / 2, FULL_RATE_PS, 1);
+        release_min_reset(assert_ps, 0, low_ps);
+        first_access($sformatf("strobe at core edge %0d", cycle));
+        host_cycles(60);
+        afe_channel_pkg::stop_conversions();
+
+        // Strobe where intended, then one RESIDUAL packet for each tick
+        checks++;
+        seen_ps = afe_channel_pkg::strobe_ps[0].size() > strobes ? afe_channel_pkg::strobe_ps[0][strobes] : -1;
+        if (afe_channel_pkg::strobe_ps[0].size() != strobes + 1 || seen_ps > capture_ps + 1000 || seen_ps < capture_ps - 1000)
+          fail($sformatf("strobe for core edge %0d after the pin rises not captured at %0d ps (%0d strobes, first at %0d ps)", cycle,
+                         capture_ps, afe_channel_pkg::strobe_ps[0].size() - strobes, seen_ps));
+        expect_equal($sformatf("RESIDUAL packets from a strobe at core edge %0d after the pin rises", cycle), residuals,
+                     cycle > RELEASE_EDGES);
+        if (residuals > 0)
+          expect_equal($sformatf("PASS flag of the tick at core edge %0d, in the clear", cycle), last_flags & 1, 0);
+        check_reg("GAP_ERRORS", REG_GAP_ERRORS, 0);
+      end
+    endtask
+
+    // Queue the transfer at a host edge, so its first byte is captured at the next.
+    // The canceler reset command follows a COEF_WRITE of 7 bytes.
+    static task sweep_point(bit command, output longint first_ps, output int read_id);
+      @(host_edge);
+      first_ps = exact_ps() + HOST_PS;
+      if (command) begin
+        void'(coef_write(20, 5, 64'sh0BAD_0005));
+        first_ps += 7 * HOST_PS;
+        reg_write(REG_CONTROL, 16'h0100);
+        read_id = reg_read_request(REG_CONTROL);
+      end
+      else begin
+        reg_write(REG_STEP, 16'h1234);
+        read_id = reg_read_request(REG_STEP);
+      end
+    endtask
+
+    // Chip reset swept over a transfer in steps shorter than a core cycle
+    static task reset_sweep(string name, bit command, longint step_ps, int wanted_reply);
+      longint first_ps;
+      longint span_ps;
+      longint assert_ps;
+      longint low_ps;
+      longint shortest;
+      longint longest;
+      longint value;
+      int read_id;
+      int earlier_reply;
+      int points;
+      int replied;
+      int data;
+      int failures;
+
+      // One transfer with no reset gives the span
+      sweep_point(command, first_ps, read_id);
+      wait_reply(read_id);
+      span_ps = exact_ps() - first_ps;
+      expect_equal({name, " sweep: reply with no reset"}, reply_data.exists(read_id) ? reply_data[read_id] : -1, wanted_reply);
+      if (command) begin
+        coef_read(20, 5, value);
+        expect_equal({name, " sweep: coefficient written before the command"}, value, 0);
+      end
+      $display("%s sweep: %0d ns from the first byte to the reply, rst_n asserted every %0d ps over it", name,
+               span_ps / 1000, step_ps);
+
+      points = 0;
+      replied = 0;
+      failures = errors;
+      shortest = 1 << 30;
+      longest = 0;
+      for (longint offset = -HOST_PS + 250; offset <= span_ps; offset += step_ps) begin
+        sweep_point(command, first_ps, read_id);
+        assert_ps = first_ps + offset;
+        wait_until(assert_ps);
+        earlier_reply = reply_seen.exists(read_id) ? reply_data[read_id] : -1;
+        assert_min_reset();
+        release_min_reset(assert_ps, 0, low_ps);
+        if (low_ps < shortest)
+          shortest = low_ps;
+        if (low_ps > longest)
+          longest = low_ps;
+        first_access($sformatf("%s sweep, reset %0d ps after the first byte", name, offset));
+        if (earlier_reply >= 0) begin
+          replied++;
+          if (earlier_reply != wanted_reply)
+            fail($sformatf("%s sweep: reply before the reset at %0d ps read 0x%0h", name, offset, earlier_reply));
+        end
+        if (command) begin
+          reg_read(REG_CONTROL, data);
+          if (data != 0)
+            fail($sformatf("%s sweep: CONTROL 0x%0h after the reset at %0d ps", name, data, offset));
+          coef_read(20, 5, value);
+          if (value != 0)
+            fail($sformatf("%s sweep: coefficient 0x%0h after the reset at %0d ps", name, value, offset));
+        end
+        points++;
+        if (points % 40 == 0)
+          $display("%s sweep: %0d resets, %0d failures", name, points, errors - failures);
+      end
+      checks++;
+      $display("check %s sweep: %0d resets held %0d to %0d ps, %0d after the reply, %0d failures", name, points,
+               shortest, longest, replied, errors - failures);
+    endtask
+
+    static task run_reset_sweep();
+      power_up_reset();
+      traffic_resets(8);
+      strobe_release_sweep();
+      reset_sweep("transfer", 0, 3000, 16'h1234);
+      reset_sweep("canceler reset", 1, 7000, 0);
+
+      // Canceler reset after the sweep
+      reg_write(REG_CONTROL, 16'h0103);
+      check_reg("CONTROL after a canceler reset", REG_CONTROL, 16'h0003);
+      check_reg("PKT_ERRORS", REG_PKT_ERRORS, 0);
+      check_reg("IN_OVERFLOWS", REG_IN_OVERFLOWS, 0);
+    endtask
+
     // Summary, watchdog and the run list
 
     static task print_summary();
@@ -1690,6 +2032,13 @@ package shdsl_ec_bench_pkg;
     // Input stream: the byte for this host cycle
     static task drive_slot();
       int entry;
+      if (reset_noise) begin
+        drive_valid = 1;
+        drive_sop = 1;
+        drive_data = 8'hE0 | (noise_bytes % 16);
+        noise_bytes++;
+        return;
+      end
       if (current.size() == 0) begin
         if (symbol_queue.size() >= 3)
           repeat (3) current.push_back(symbol_queue.pop_front());
@@ -1721,6 +2070,8 @@ package shdsl_ec_bench_pkg;
       irq_level = irq_pin;
       if (finished)
         return;
+      if (exact_ps() < quiet_until_ps && valid !== 1'b0)
+        fail("host_out_valid is not low before the release in the host domain");
       if (reset_pin !== 1'b1) begin
         if (valid !== 1'b0)
           fail("host_out_valid is not low during reset");
@@ -1807,6 +2158,9 @@ package shdsl_ec_bench_pkg;
       pace_index = 0;
       pace_random = 0;
       window_report = 0;
+      reset_noise = 0;
+      noise_bytes = 0;
+      quiet_until_ps = 0;
       afe_channel_pkg::reset();
       canceler_model_pkg::strict_writes = 0;
       canceler_model_pkg::latency_ps = ACCESS_LATENCY_PS;
@@ -1826,6 +2180,7 @@ package shdsl_ec_bench_pkg;
         "rates": run_rates();
         "window": run_window();
         "resets": run_resets();
+        "reset_sweep": run_reset_sweep();
         default: fail({"unknown run ", test_name});
       endcase
       finish_run();
