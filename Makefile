@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) AFE_VIEWS=$(abspath $(AFE_VIEWS)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views signoff signoff-checks platform
+.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views views-only check-views signoff signoff-checks platform
 
 platform: $(PLATFORM_COPY)/setRC.tcl
 
@@ -58,10 +58,19 @@ ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.05
 
 # The repair runs once: it keeps the routed database as 5_route_pre_eco.odb.
+# flow/eco.tcl repairs the functional mode on fresh global routes, and
+# flow/eco_shift.tcl repairs hold in scan shift and routes in detail. Its
+# margin covers the 40 ps by which the global routes' estimate of the worst
+# scan shift hold path of route_14 at the fast corner exceeded its extraction.
+ECO_SHIFT_HOLD_MARGIN ?= 0.08
+
 eco: route
-	test -f $(RESULTS)/5_route_pre_eco.odb || \
+	test -f $(RESULTS)/5_route_pre_eco.odb || test -f $(RESULTS)/5_4_eco_placed.odb || \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	test -f $(RESULTS)/5_route_pre_eco.odb || \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift \
+		SHIFT_SDC_FILE=$(CURDIR)/constraints/scan_shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)
 
 # The kit's seal ring for the die in DIE_AREA
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -81,20 +90,47 @@ finish: eco $(RESULTS)/sealring.gds
 	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(RESULTS)/6_1_merged.gds -rd seal=$(RESULTS)/sealring.gds \
 		-rd output=$(RESULTS)/6_final.gds -rd afe_lef=$(AFE_VIEWS)/afe_line.lef
 
-# Hand-off views: parasitics, Liberty and constraints, each corner in a session of its own
+# Hand-off views: layout, netlists, parasitics, Liberty and constraints, each corner in a session of its own
 VIEWS = $(RESULTS)/views
 CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_ENV = RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) DESIGN_NAME=shdsl_ec_chip \
 	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 OPENROAD = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 
-views: finish
+RUN ?= $(notdir $(abspath $(FLOW_BUILD)))
+
+# The folder is written afresh, so no view of an earlier database stays in it.
+# The AFE pin reports are kept whatever their verdict: make check-views and
+# the sign-off checks judge them.
+define write_views
+	rm -rf $(VIEWS)
 	$(VIEW_ENV) $(OPENROAD) flow/extract.tcl
 	for corner in $(CORNERS); do \
 		$(VIEW_ENV) CORNER=$$corner MODE=func $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	$(VIEW_ENV) CORNER=slow_1p08V_125C MODE=scan_shift $(OPENROAD) flow/views.tcl
 	cp $(RESULTS)/6_final.v $(VIEWS)/shdsl_ec_chip.v
+	cp $(RESULTS)/6_final.gds $(VIEWS)/shdsl_ec_chip.gds
+	mkdir -p $(VIEWS)/afe
+	cp $(AFE_VIEWS)/afe_line.lef $(foreach corner,$(CORNERS),$(AFE_VIEWS)/afe_line_$(corner).lib) \
+		tb/afe_channel_pkg.sv tb/afe_line_model.sv $(VIEWS)/afe/
+	for corner in $(CORNERS); do \
+		ODB=$(RESULTS)/6_final.odb CORNER=$$corner SPEF_DIR=$(VIEWS)/spef REPORT=$(VIEWS)/afe/afe_pins_$$corner.rpt \
+			$(OPENROAD) scripts/afe_pin_report.tcl || echo "AFE pin report at $$corner failed, kept in $(VIEWS)/afe"; \
+	done
+	python3 scripts/views_manifest.py --views $(VIEWS) --run $(RUN) --database $(RESULTS)/6_final.odb
+endef
+
+views: finish
+	$(write_views)
+
+# The views of a build that is already finished, without its flow stages
+views-only:
+	$(write_views)
+
+# The views as a user reads them
+check-views:
+	python3 tests/views/check_views.py --views $(VIEWS)
 
 # Full sign-off from a clean build: every check runs, and any failure fails the target.
 # The floorplan check holds the placed design to the floorplan targets, since
@@ -122,8 +158,10 @@ signoff-checks:
 		$(OPENROAD) scripts/power_report.tcl || status=1; \
 	bash tests/fourstate/run.sh --netlist $(RESULTS)/6_final.v || status=1; \
 	bash tests/scan/run.sh --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.tsv || status=1; \
-	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched --pending signoff/pending || status=1; \
+	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched --pending signoff/pending \
+		--routed $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/6_final.odb || status=1; \
+	python3 tests/views/check_views.py --views $(VIEWS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF FAILED"; fi; \
 	exit $$status
 

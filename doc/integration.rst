@@ -1,10 +1,247 @@
 Integration notes
 =================
 
-``shdsl_ec_chip`` is delivered as one flat level with its pad ring: the GDS, the
-final netlist, the SPEF at each corner, the SDC of each mode, and the views of
-the two AFE hard macros that the layout was made with. The sections below give
-what chip integration needs to place those views and check them.
+``shdsl_ec_chip`` is one flat die of 2,600 x 2,600 um with its own ring of 72
+pads, 18 on each side, inside the kit's seal ring. Every pad carries a
+70 x 70 um bond pad. The host streams, clocks, reset and test pins are digital
+pads, and the line, reference, sample clock and supply pins of the two AFE hard
+macros come straight out to analog pads on the south side.
+
+Pad ring
+--------
+
+The tables below are taken from the pad script of the floorplan
+(``flow/pads.tcl``), with each pad's cell from the top level
+(``rtl/shdsl_ec_chip.sv``). The west and east sides are numbered from bottom to
+top, and the north and south sides from left to right, as seen from above the
+die.
+
+Every pad sits on the ring's four supplies (``VDD``, ``VSS``, ``IOVDD`` and
+``IOVSS``), which run through the pads by abutment and meet in the
+``sg13g2_Corner`` cells. The domain column gives the supply that the pin's level
+belongs to. A digital pad switches at ``IOVDD`` on its bond pad and at ``VDD`` on
+the core side. An analog pad (``sg13g2_IOPadAnalog``) passes its pin straight to
+the AFE, so its domain is that of the AFE pin. The AFE supply pads join their
+nets through the pad cell's ``pad`` pin, and ``padres`` is left unused.
+
+.. table:: West side, bottom to top
+
+   ========  ========================  ===================  =====================  ======
+   Position  Instance                  Pin or net           Cell                   Domain
+   ========  ========================  ===================  =====================  ======
+   1         ``u_pad_vdd_w0``          ``VDD``              ``sg13g2_IOPadVdd``    VDD
+   2         ``u_pad_host_in_data_0``  ``host_in_data[0]``  ``sg13g2_IOPadIn``     IOVDD
+   3         ``u_pad_host_in_data_1``  ``host_in_data[1]``  ``sg13g2_IOPadIn``     IOVDD
+   4         ``u_pad_vss_w0``          ``VSS``              ``sg13g2_IOPadVss``    VSS
+   5         ``u_pad_iovdd_w0``        ``IOVDD``            ``sg13g2_IOPadIOVdd``  IOVDD
+   6         ``u_pad_host_in_data_2``  ``host_in_data[2]``  ``sg13g2_IOPadIn``     IOVDD
+   7         ``u_pad_host_in_data_3``  ``host_in_data[3]``  ``sg13g2_IOPadIn``     IOVDD
+   8         ``u_pad_vdd_w1``          ``VDD``              ``sg13g2_IOPadVdd``    VDD
+   9         ``u_pad_iovss_w0``        ``IOVSS``            ``sg13g2_IOPadIOVss``  IOVSS
+   10        ``u_pad_host_in_data_4``  ``host_in_data[4]``  ``sg13g2_IOPadIn``     IOVDD
+   11        ``u_pad_host_in_data_5``  ``host_in_data[5]``  ``sg13g2_IOPadIn``     IOVDD
+   12        ``u_pad_vss_w1``          ``VSS``              ``sg13g2_IOPadVss``    VSS
+   13        ``u_pad_iovdd_w1``        ``IOVDD``            ``sg13g2_IOPadIOVdd``  IOVDD
+   14        ``u_pad_host_in_data_6``  ``host_in_data[6]``  ``sg13g2_IOPadIn``     IOVDD
+   15        ``u_pad_host_in_data_7``  ``host_in_data[7]``  ``sg13g2_IOPadIn``     IOVDD
+   16        ``u_pad_vdd_w2``          ``VDD``              ``sg13g2_IOPadVdd``    VDD
+   17        ``u_pad_host_in_valid``   ``host_in_valid``    ``sg13g2_IOPadIn``     IOVDD
+   18        ``u_pad_host_in_sop``     ``host_in_sop``      ``sg13g2_IOPadIn``     IOVDD
+   ========  ========================  ===================  =====================  ======
+
+.. table:: North side, left to right
+
+   ========  ====================  ===============  ======================  ======
+   Position  Instance              Pin or net       Cell                    Domain
+   ========  ====================  ===============  ======================  ======
+   1         ``u_pad_scan_in_0``   ``scan_in[0]``   ``sg13g2_IOPadIn``      IOVDD
+   2         ``u_pad_scan_in_1``   ``scan_in[1]``   ``sg13g2_IOPadIn``      IOVDD
+   3         ``u_pad_scan_in_2``   ``scan_in[2]``   ``sg13g2_IOPadIn``      IOVDD
+   4         ``u_pad_scan_in_3``   ``scan_in[3]``   ``sg13g2_IOPadIn``      IOVDD
+   5         ``u_pad_iovdd_n0``    ``IOVDD``        ``sg13g2_IOPadIOVdd``   IOVDD
+   6         ``u_pad_vss_n0``      ``VSS``          ``sg13g2_IOPadVss``     VSS
+   7         ``u_pad_scan_en``     ``scan_en``      ``sg13g2_IOPadIn``      IOVDD
+   8         ``u_pad_test_mode``   ``test_mode``    ``sg13g2_IOPadIn``      IOVDD
+   9         ``u_pad_core_clk``    ``core_clk``     ``sg13g2_IOPadIn``      IOVDD
+   10        ``u_pad_vdd_n0``      ``VDD``          ``sg13g2_IOPadVdd``     VDD
+   11        ``u_pad_host_clk``    ``host_clk``     ``sg13g2_IOPadIn``      IOVDD
+   12        ``u_pad_rst_n``       ``rst_n``        ``sg13g2_IOPadIn``      IOVDD
+   13        ``u_pad_vss_n1``      ``VSS``          ``sg13g2_IOPadVss``     VSS
+   14        ``u_pad_iovss_n0``    ``IOVSS``        ``sg13g2_IOPadIOVss``   IOVSS
+   15        ``u_pad_scan_out_0``  ``scan_out[0]``  ``sg13g2_IOPadOut4mA``  IOVDD
+   16        ``u_pad_scan_out_1``  ``scan_out[1]``  ``sg13g2_IOPadOut4mA``  IOVDD
+   17        ``u_pad_scan_out_2``  ``scan_out[2]``  ``sg13g2_IOPadOut4mA``  IOVDD
+   18        ``u_pad_scan_out_3``  ``scan_out[3]``  ``sg13g2_IOPadOut4mA``  IOVDD
+   ========  ====================  ===============  ======================  ======
+
+.. table:: East side, bottom to top
+
+   ========  =========================  ====================  =======================  ======
+   Position  Instance                   Pin or net            Cell                     Domain
+   ========  =========================  ====================  =======================  ======
+   1         ``u_pad_iovss_e0``         ``IOVSS``             ``sg13g2_IOPadIOVss``    IOVSS
+   2         ``u_pad_host_out_data_0``  ``host_out_data[0]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   3         ``u_pad_host_out_data_1``  ``host_out_data[1]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   4         ``u_pad_vdd_e0``           ``VDD``               ``sg13g2_IOPadVdd``      VDD
+   5         ``u_pad_host_out_data_2``  ``host_out_data[2]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   6         ``u_pad_host_out_data_3``  ``host_out_data[3]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   7         ``u_pad_vss_e0``           ``VSS``               ``sg13g2_IOPadVss``      VSS
+   8         ``u_pad_iovdd_e0``         ``IOVDD``             ``sg13g2_IOPadIOVdd``    IOVDD
+   9         ``u_pad_host_out_data_4``  ``host_out_data[4]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   10        ``u_pad_host_out_data_5``  ``host_out_data[5]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   11        ``u_pad_vdd_e1``           ``VDD``               ``sg13g2_IOPadVdd``      VDD
+   12        ``u_pad_host_out_data_6``  ``host_out_data[6]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   13        ``u_pad_host_out_data_7``  ``host_out_data[7]``  ``sg13g2_IOPadOut16mA``  IOVDD
+   14        ``u_pad_vss_e1``           ``VSS``               ``sg13g2_IOPadVss``      VSS
+   15        ``u_pad_iovss_e1``         ``IOVSS``             ``sg13g2_IOPadIOVss``    IOVSS
+   16        ``u_pad_host_out_valid``   ``host_out_valid``    ``sg13g2_IOPadOut16mA``  IOVDD
+   17        ``u_pad_host_out_sop``     ``host_out_sop``      ``sg13g2_IOPadOut16mA``  IOVDD
+   18        ``u_pad_irq``              ``irq``               ``sg13g2_IOPadOut16mA``  IOVDD
+   ========  =========================  ====================  =======================  ======
+
+.. table:: South side, left to right
+
+   ========  ====================  ==============  ======================  ======
+   Position  Instance              Pin or net      Cell                    Domain
+   ========  ====================  ==============  ======================  ======
+   1         ``u_pad_line0_p``     ``line0_p``     ``sg13g2_IOPadAnalog``  AVDD33
+   2         ``u_pad_line0_n``     ``line0_n``     ``sg13g2_IOPadAnalog``  AVDD33
+   3         ``u_pad_ref0_hi``     ``ref0_hi``     ``sg13g2_IOPadAnalog``  AVDD33
+   4         ``u_pad_ref0_lo``     ``ref0_lo``     ``sg13g2_IOPadAnalog``  AVDD33
+   5         ``u_pad_ref0_cm``     ``ref0_cm``     ``sg13g2_IOPadAnalog``  AVDD33
+   6         ``u_pad_avdd12_0``    ``AVDD12``      ``sg13g2_IOPadAnalog``  AVDD12
+   7         ``u_pad_avdd33_0``    ``AVDD33``      ``sg13g2_IOPadAnalog``  AVDD33
+   8         ``u_pad_avss_0``      ``AVSS``        ``sg13g2_IOPadAnalog``  AVSS
+   9         ``u_pad_sample_clk``  ``sample_clk``  ``sg13g2_IOPadAnalog``  AVDD12
+   10        ``u_pad_avss_2``      ``AVSS``        ``sg13g2_IOPadAnalog``  AVSS
+   11        ``u_pad_avss_1``      ``AVSS``        ``sg13g2_IOPadAnalog``  AVSS
+   12        ``u_pad_avdd33_1``    ``AVDD33``      ``sg13g2_IOPadAnalog``  AVDD33
+   13        ``u_pad_avdd12_1``    ``AVDD12``      ``sg13g2_IOPadAnalog``  AVDD12
+   14        ``u_pad_ref1_cm``     ``ref1_cm``     ``sg13g2_IOPadAnalog``  AVDD33
+   15        ``u_pad_ref1_lo``     ``ref1_lo``     ``sg13g2_IOPadAnalog``  AVDD33
+   16        ``u_pad_ref1_hi``     ``ref1_hi``     ``sg13g2_IOPadAnalog``  AVDD33
+   17        ``u_pad_line1_n``     ``line1_n``     ``sg13g2_IOPadAnalog``  AVDD33
+   18        ``u_pad_line1_p``     ``line1_p``     ``sg13g2_IOPadAnalog``  AVDD33
+   ========  ====================  ==============  ======================  ======
+
+AFE 0 uses south pads 1 to 8 and AFE 1 pads 11 to 18 in the reverse order,
+because AFE 1 is mirrored. The three ``AVSS`` pads are one net on the die, and so
+are the two ``AVDD12`` pads and the two ``AVDD33`` pads.
+
+Supplies
+--------
+
+The core and I/O nets feed the pad ring and the core grid. The three AFE nets
+run from their south pads to the two AFEs alone, apart from the ring's supplies
+and the core grid. The voltages of each corner are given under Corners below.
+
+==========  ====  ===============  ==================================
+Net         Pads  Current per AFE  Current in all
+==========  ====  ===============  ==================================
+``VDD``     6                      112 mA without the pads (route_12)
+``VSS``     6                      return of ``VDD``
+``IOVDD``   4                      not reported
+``IOVSS``   4                      return of ``IOVDD``
+``AVDD12``  2     15 mA            30 mA
+``AVDD33``  2     24 mA            48 mA
+``AVSS``    3     39 mA (return)   78 mA
+==========  ====  ===============  ==================================
+
+The ``VDD`` current is taken from the project's power report of route_12 at the
+typical corner, with 0.2 transitions a ``core_clk`` cycle on every net and input
+and both clocks at their constraint frequency. The report gives 197.9 mW in all,
+of which 134.3 mW is drawn by the core cells and macros (112 mA at 1.20 V) and
+63.5 mW by the pads. It charges the pads to the core rails, so it gives no
+``IOVDD`` current. The static drop at that load is 1.19% on ``VDD`` and 1.17% on
+``VSS``, against a limit of 3% (route_12).
+
+The AFE currents are requirements of the AFE. They are not in its Liberty, which
+has no leakage, so the power report leaves them out. The AFE supply wiring on
+the die is sized from this table (Specification, section Power). Its
+electromigration check puts the worst wire or cut at 51.8% of its DC limit, on
+TopMetal1 (route_12). The limits are the technology LEF's, which hold for 105 C.
+
+Clocks and board timing
+-----------------------
+
+==============  =======================================  ========  ===========================================
+Clock           Frequency                                Pad       Use
+==============  =======================================  ========  ===========================================
+``core_clk``    133 MHz (7.518 ns)                       north 9   every core register, the SRAMs and the ``clk`` pin of both AFEs
+``host_clk``    50 MHz (20 ns)                           north 11  the host streams, asynchronous to ``core_clk``
+``sample_clk``  one period per symbol, up to 1.424 MHz   south 9   analog, wired straight to the ``sample_clk`` pin of both AFEs and not timed
+==============  =======================================  ========  ===========================================
+
+The two digital clocks need no phase relation. Their jitter on the board must fit
+in the uncertainty of the constraints, which is 0.23 ns for setup and 0.05 ns for
+hold on both clocks.
+
+The host streams are timed at the pads against the rising edge of ``host_clk``
+at its pad. The constraints take every board driver to be a ``sg13g2_buf_4`` and
+every output load to be 10 pF. That load is above the output pads' Liberty
+capacitance limit but inside their delay tables, so a heavier load is not
+covered.
+
+=====================================================================  ===============================================
+Pins                                                                   Requirement at the pads
+=====================================================================  ===============================================
+``host_in_data[7:0]``, ``host_in_valid``, ``host_in_sop``              Input delay at most 10 ns and at least 2 ns after the edge
+``host_out_data[7:0]``, ``host_out_valid``, ``host_out_sop``, ``irq``  Valid at most 12 ns after the edge into 10 pF, with no change before the edge
+=====================================================================  ===============================================
+
+The sign-off timing of route_12 meets these figures, with a worst setup slack of
+0.122 ns and a worst hold slack of 0.040 ns over the whole chip.
+
+``rst_n`` asserts at once. You must hold it low for at least 200 ns with both
+clocks running, and its release needs no timing against either clock, because
+each clock domain releases through its own synchronizer (Interface, section
+Resets). Outside test the board must hold ``scan_en``, ``test_mode`` and
+``scan_in[3:0]`` low, and ``scan_out[3:0]`` then stay low.
+
+Test mode and scan
+------------------
+
+Every flop is a scan flop. After placement the flops are stitched into four
+chains in the order of their places, so the length and order of each chain
+change from one build to the next. Each build lists its chains in
+``$(RESULTS)/scan_chains.tsv`` with the chain, position, instance, cell and clock
+of every stage, and patterns must be made from that list. The chains of route_12
+are:
+
+=====  ================================  =====  ===========================================================
+Chain  Pins                              Flops  Clock
+=====  ================================  =====  ===========================================================
+0      ``scan_in[0]``, ``scan_out[0]``   1,539  ``core_clk``
+1      ``scan_in[1]``, ``scan_out[1]``   1,540  ``core_clk``
+2      ``scan_in[2]``, ``scan_out[2]``   1,539  ``core_clk``
+3      ``scan_in[3]``, ``scan_out[3]``   1,540  157 on ``core_clk``, a lockup latch, then 1,384 on ``host_clk``
+=====  ================================  =====  ===========================================================
+
+A bit on ``scan_in[n]`` reaches ``scan_out[n]`` as many rising edges later as
+chain ``n`` has flops. The lockup latch adds no cycle. It is open while
+``core_clk`` is low, so it holds the last ``core_clk`` bit for half a cycle. Each
+``scan_out`` is the chain's end ANDed with ``test_mode``.
+
+During the test the tester holds the pins as follows.
+
+================================  =====================================================
+Pins                              In shift
+================================  =====================================================
+``test_mode``                     High throughout the test
+``scan_en``                       High while shifting
+``core_clk``, ``host_clk``        Both pads driven from one 25 MHz waveform (40 ns period, high for the first 20 ns)
+``rst_n``                         Low to reset the chip, then high while shifting
+``scan_in[3:0]``, ``host_in_*``   Changed 2 to 10 ns after the rising edge
+``scan_out[3:0]``                 Strobed 10 ns before the next rising edge, into 10 pF
+================================  =====================================================
+
+With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n``
+reaches every register at once and must stay high while you shift. The
+constraints of this mode time ``host_out_*`` and ``irq`` like ``scan_out``. The
+scan shift simulation (``tests/scan/run.sh``) follows this protocol with the host
+inputs held low and the analog pins left open, and it compares every chain
+against the chain list. It passed on the final netlist of route_12. The project
+times and simulates the shift only.
 
 AFE macro views
 ---------------
@@ -25,86 +262,26 @@ track pitch, and the macro is 125 slots wide. The pins therefore stay on the
 vertical tracks in every orientation, provided that you place the macro origin
 on a multiple of 0.48 um in x. The analog signal pins are 3 x 2 um Metal4
 shapes and the supply pins 30 x 40 um TopMetal1 shapes, all on the south edge
-in the order of the pads below.
+in the order of their pads.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Direction
-     - Layer
-     - Edge
-     - x centre in R0 (um)
-   * - ``tx_code[4:0]``
-     - input
-     - Metal2
-     - north
-     - 184.80 (bit 0) to 198.24
-   * - ``tx_strobe``
-     - input
-     - Metal2
-     - north
-     - 201.60
-   * - ``clk``
-     - input
-     - Metal2
-     - north
-     - 208.32
-   * - ``rx_strobe``
-     - output
-     - Metal2
-     - north
-     - 215.04
-   * - ``rx_sample[15:0]``
-     - output
-     - Metal2
-     - north
-     - 218.40 (bit 0) to 268.80
-   * - ``line_p``
-     - inout
-     - Metal4
-     - south
-     - 33.60
-   * - ``line_n``
-     - inout
-     - Metal4
-     - south
-     - 77.28
-   * - ``ref_hi``
-     - inout
-     - Metal4
-     - south
-     - 120.96
-   * - ``ref_lo``
-     - inout
-     - Metal4
-     - south
-     - 164.64
-   * - ``ref_cm``
-     - inout
-     - Metal4
-     - south
-     - 208.32
-   * - ``AVDD12``
-     - power
-     - TopMetal1
-     - south
-     - 252.00
-   * - ``AVDD33``
-     - power
-     - TopMetal1
-     - south
-     - 295.68
-   * - ``AVSS``
-     - ground
-     - TopMetal1
-     - south
-     - 339.36
-   * - ``sample_clk``
-     - input
-     - Metal4
-     - south
-     - 383.04
+=====================  =========  =========  =====  ==========================
+Pin                    Direction  Layer      Edge   x centre in R0 (um)
+=====================  =========  =========  =====  ==========================
+``tx_code[4:0]``       input      Metal2     north  184.80 (bit 0) to 198.24
+``tx_strobe``          input      Metal2     north  201.60
+``clk``                input      Metal2     north  208.32
+``rx_strobe``          output     Metal2     north  215.04
+``rx_sample[15:0]``    output     Metal2     north  218.40 (bit 0) to 268.80
+``line_p``             inout      Metal4     south  33.60
+``line_n``             inout      Metal4     south  77.28
+``ref_hi``             inout      Metal4     south  120.96
+``ref_lo``             inout      Metal4     south  164.64
+``ref_cm``             inout      Metal4     south  208.32
+``AVDD12``             power      TopMetal1  south  252.00
+``AVDD33``             power      TopMetal1  south  295.68
+``AVSS``               ground     TopMetal1  south  339.36
+``sample_clk``         input      Metal4     south  383.04
+=====================  =========  =========  =====  ==========================
 
 Every layer from Metal1 to TopMetal2 is obstructed over the whole macro, except
 a clearance of 0.5 um (2 um on TopMetal1) around the pins of that layer. The cut
@@ -120,38 +297,24 @@ Timing
 All figures are referred to the ``clk`` pin, which the clock tree balances like a
 register clock pin. They are the same at every corner.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-     - Liberty
-   * - ``clk`` to ``rx_sample``, ``rx_strobe``, latest
-     - 2.4 ns
-     - ``rising_edge``, max paths
-   * - ``clk`` to ``rx_sample``, ``rx_strobe``, earliest
-     - 0 ns
-     - ``rising_edge``, min paths
-   * - ``tx_code``, ``tx_strobe`` setup
-     - 1.5 ns
-     - ``setup_rising``
-   * - ``tx_code``, ``tx_strobe`` hold
-     - 0.2 ns
-     - ``hold_rising``
-   * - Clock insertion inside the macro
-     - 1.1 ns
-     - attribute on ``clk``, no arc
+=====================================================  ======  ==============================
+Figure                                                 Value   Liberty
+=====================================================  ======  ==============================
+``clk`` to ``rx_sample``, ``rx_strobe``, latest        2.4 ns  ``rising_edge``, max paths
+``clk`` to ``rx_sample``, ``rx_strobe``, earliest      0 ns    ``rising_edge``, min paths
+``tx_code``, ``tx_strobe`` setup                       1.5 ns  ``setup_rising``
+``tx_code``, ``tx_strobe`` hold                        0.2 ns  ``hold_rising``
+Clock insertion inside the macro                       1.1 ns  attribute on ``clk``, no arc
+=====================================================  ======  ==============================
 
 The insertion figure is information only, because the other figures already
 include it. Inputs present 5 fF. Outputs drive up to 0.25 pF, with the output
 transitions of a ``sg13g2_buf_4`` at the kit's smallest input slew. The digital
-pins are related to ``AVDD12`` and ``AVSS``, and the line and reference pins to
-``AVDD33`` and ``AVSS``. ``AVDD33`` is 3.0, 3.3 and 3.6 V at the slow, typical
-and fast corners. ``sample_clk`` and the analog pins carry no timing.
+pins and ``sample_clk`` are related to ``AVDD12`` and ``AVSS``, and the line and
+reference pins to ``AVDD33`` and ``AVSS``. ``sample_clk`` and the analog pins
+carry no timing.
 
-The 2.4 ns figure is a latest time, and no earliest one is given, so hold
-analysis takes the outputs to change 0 ns after the clock pin. Each output
-therefore has two ``rising_edge`` groups from ``clk``, one of 2.4 ns and one of
+Each output has two ``rising_edge`` groups from ``clk``, one of 2.4 ns and one of
 0 ns. OpenSTA folds groups with the same pins, type and conditions into the
 first one, so the two groups differ only in their ``sdf_cond`` label
 (``latest``, ``earliest``). They carry no ``when`` condition, so case analysis
@@ -161,24 +324,122 @@ capture flops of ``rx_sample`` and ``rx_strobe`` see a zero clock-to-output
 delay, so expect hold buffers on these 17 nets wherever the flop clock arrives
 later than the AFE clock pin.
 
-Supplies
-~~~~~~~~
+The AFE pin report (``scripts/afe_pin_report.tcl``) checks every AFE pin against
+these figures on the final layout. In route_12 all 94 checks passed at each
+corner, with these margins (ns):
+
+===============  ================  ======================  ======================
+Corner           ``clk`` arrival,  Worst setup slack,      Worst hold slack,
+                 AFE 0 and AFE 1   outputs and inputs      outputs and inputs
+===============  ================  ======================  ======================
+slow_1p08V_125C  2.161, 2.327      3.245, 3.984            0.324, 0.634
+typ_1p20V_25C    1.407, 1.548      3.822, 4.698            0.173, 0.249
+fast_1p32V_m40C  0.954, 1.072      4.157, 5.122            0.099, 0.039
+===============  ================  ======================  ======================
+
+Assumptions
+~~~~~~~~~~~
+
+The figures above are the AFE's requirements, not a characterization. The AFE
+has no earliest output time yet, so the views assume 0 ns until the AFE design
+gives a figure. Every hold check on ``rx_sample`` and ``rx_strobe`` rests on that
+assumption, and the tightest has 0.099 ns of slack at the fast corner
+(route_12). A later earliest time only adds hold slack.
+
+Corners
+-------
+
+=================  ===========  =========================  =========================  ===============
+Corner             Temperature  ``VDD``, ``AVDD12`` (V)    ``IOVDD``, ``AVDD33`` (V)  SRAM Liberty
+=================  ===========  =========================  =========================  ===============
+slow_1p08V_125C    125 C        1.08                       3.0                        slow_1p08V_125C
+typ_1p20V_25C      25 C         1.20                       3.3                        typ_1p20V_25C
+fast_1p32V_m40C    -40 C        1.32                       3.6                        fast_1p32V_m55C
+=================  ===========  =========================  =========================  ===============
+
+The kit has no SRAM view at -40 C. Its fast SRAM view is characterized at -55 C
+and stands in for the SRAMs at the fast corner, so every fast-corner figure on an
+SRAM path rests on that view. The parasitics come from one extraction at
+nominal, with 12% more capacitance at the slow corner, 12% less at the fast
+corner and nominal resistance at every corner.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views into ``$(RESULTS)/views``, where
+``$(RESULTS)`` is ``build/flow/results/ihp-sg13g2/shdsl_ec_chip/base`` unless you
+set ``FLOW_BUILD`` to another build folder. The folder is written afresh each
+time, so it never holds a view of an earlier database.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 40 30
 
-   * - Net
-     - Current per AFE
-     - Both AFEs
-   * - ``AVDD12``
-     - 15 mA
-     - 30 mA
-   * - ``AVDD33``
-     - 24 mA
-     - 48 mA
-   * - ``AVSS``
-     - 39 mA (return)
-     - 78 mA
+   * - File
+     - Content
+     - Use
+   * - ``shdsl_ec_chip.gds``
+     - The finished layout with the kit's seal ring and metal fill. The cell
+       ``afe_line`` is empty, because the AFE has no layout here.
+     - Tape-out, once the AFE layout is merged into ``afe_line``
+   * - ``shdsl_ec_chip.lef``
+     - Abstract of the whole die as a 2,600 um square block. Its pins are the
+       bond pads, 70 x 70 um on TopMetal2, with the seven supply nets.
+     - Bonding diagram, package design and placement of the die in a module
+   * - ``shdsl_ec_chip.v``
+     - Final netlist
+     - Gate-level simulation and timing
+   * - ``shdsl_ec_chip_power.v``
+     - Final netlist with supply ports, keeping the taps, decaps and fill
+     - LVS against the GDS
+   * - ``shdsl_ec_chip_slow_1p08V_125C.lib``, ``shdsl_ec_chip_typ_1p20V_25C.lib``,
+       ``shdsl_ec_chip_fast_1p32V_m40C.lib``
+     - Timing model of the functional mode, with clock latency from the tree
+     - Board and system timing with the chip as one cell
+   * - ``spef/<corner>.spef``
+     - Parasitics of each corner with ``|`` as the divider, matching the routed
+       database
+     - Timing of the routed database, ``$(RESULTS)/6_final.odb``
+   * - ``spef/netlist/<corner>.spef``
+     - The same parasitics with ``/`` as the divider and each slash in a name
+       escaped
+     - Timing of the Verilog netlists
+   * - ``shdsl_ec_chip_func.sdc``, ``shdsl_ec_chip_scan_shift.sdc``
+     - Constraints of each mode as read against the final netlist, with library
+       names replaced by a wildcard
+     - Timing of the netlist at any corner
+   * - ``afe/afe_line.lef``, ``afe/afe_line_<corner>.lib``,
+       ``afe/afe_channel_pkg.sv``, ``afe/afe_line_model.sv``
+     - The AFE views and behavioural model of the sign-off
+     - Placement and simulation of the AFE
+   * - ``afe/afe_pins_<corner>.rpt``
+     - AFE pin report at each corner
+     - The AFE margins above, for this build
+   * - ``MANIFEST.tsv``
+     - The run, the commit (marked ``-dirty`` for a changed tree), the database
+       with its size, then every file with its size and SHA-256
+     - Record of the build that the views came from
 
-These currents are not in the Liberty, which has no leakage, so the power report
-leaves them out. The AFE supply wiring is sized from this table.
+Where ``<corner>`` stands, there is one file for each of ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The AFE pin reports are kept whatever
+their verdict, so that ``make check-views`` and the sign-off can judge them. The
+timing model has no derate on its input checks and keeps only the latest path of
+each output, so its slack at the host ports can exceed that of the netlist.
+``make check-views`` allows a difference of 0.2 ns.
+
+To rebuild the views from a clean checkout, set ``PDK_ROOT`` and ``FLOW_HOME``
+and run ``make signoff``. It clears the flow's results, runs the flow from
+synthesis to the finished GDS, writes the views, and then runs the sign-off
+command and every project check, the view check included. In route_12 it took
+2 h 11 min on eight threads. The other targets are:
+
+- ``make views`` runs whatever flow stages are missing and writes the views.
+- ``make views-only`` writes the views of a finished build without its flow
+  stages.
+- ``make check-views`` checks the views as you read them. It holds each file to
+  the manifest, the AFE views and constraints to those of the sign-off, and the
+  ports of the netlists, LEF, Liberty and GDS to one another, and it times the
+  model against the netlist with its parasitics.
+
+``NUM_CORES`` sets the threads (4 unless set), and ``RUN`` names the run in the
+manifest, the build folder's name unless set.

@@ -325,7 +325,9 @@ history output bit is therefore captured by a flop at its pin with no logic in
 between. The SRAM input hold times are large at the slow corner (0.89 ns on
 addresses and up to 1.38 ns in the tables), so a delay cell is expected at each
 driven SRAM input. Inputs that the function does not use are tied so that fewer
-need one.
+need one. The kit's fast SRAM view is characterized at -55 C and stands in for
+the SRAMs at the -40 C fast corner, so every fast-corner figure on an SRAM path
+rests on that view.
 
 Host stream budget
 ------------------

@@ -9,9 +9,23 @@ source $root/scripts/open_corner.tcl
 set design $::env(DESIGN_NAME)
 
 # Write the constraints as read against the final netlist
+# write_sdc names a library cell with the library of this corner, which a
+# session at another corner lacks, so the library is replaced by a wildcard.
 if {$corner eq "slow_1p08V_125C"} {
-  write_sdc -no_timestamp $views/${design}_$mode.sdc
-  puts "Wrote $views/${design}_$mode.sdc"
+  set sdc_file $views/${design}_$mode.sdc
+  write_sdc -no_timestamp $sdc_file
+  set stream [open $sdc_file]
+  set lines [split [read -nonewline $stream] "\n"]
+  close $stream
+  set stream [open $sdc_file w]
+  foreach line $lines {
+    if {[string match "*get_lib_cells*" $line]} {
+      regsub -all {[^\s\{\[]+/} $line {*/} line
+    }
+    puts $stream $line
+  }
+  close $stream
+  puts "Wrote $sdc_file"
 }
 
 # Write the timing model of the functional mode
@@ -23,8 +37,12 @@ if {$mode eq "func"} {
   puts "Wrote $views/${design}_$corner.lib"
 }
 
-# Write the abstract once
+# Write the abstract and the netlist with supplies once
+# The netlist with supplies keeps the fill and antenna cells, which the final
+# netlist leaves out, so that it lists every cell of the layout for LVS.
 if {$corner eq "slow_1p08V_125C" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "Wrote $views/$design.lef"
+  write_verilog -include_pwr_gnd $views/${design}_power.v
+  puts "Wrote $views/${design}_power.v"
 }
