@@ -96,9 +96,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 300
+# The builder keeps its buffers off the macros. CTS_ARGS replaces the flow's
+# own arguments, so the clustering and buffer distance are given here too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -distance_between_buffers 300
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing

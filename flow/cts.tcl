@@ -29,14 +29,13 @@ proc rise_arrival {pin} {
 }
 
 # Split long tree nets
-# The tree builder leaves a few branches over 600 um long, whose far loads see
-# a 0.25 ns clock slew at the typical corner. Those loads get a buffer of
-# their own at their centre. Where that centre lies more than twice the reach
-# from the driver, the wire to the new buffer is itself too long: a host_clk
-# branch whose far buffer stood 1,200 um from its driver left 234 ps of slew
-# on the driver's own loads at the typical corner (route_11). Such a split
-# gets repeaters on the way, evenly spaced, so that no stretch is longer than
-# 600 um; the 765 um branch behind that far buffer met the limit.
+# Inside a region no tree net is long, but the top tree over the region
+# buffers and the host_clk groups has nets of up to 1,700 um, whose far
+# loads get a buffer of their own at their centre. Where that centre lies
+# more than twice the reach from the driver, the split gets repeaters on the
+# way, evenly spaced, so that no stretch is longer than 600 um (a host_clk
+# branch of route_11 with its far buffer 1,200 um from the driver left 234 ps
+# of slew on the driver's own loads at the typical corner).
 set reach [expr {450 * $dbu}]
 set stretch_limit [expr {600 * $dbu}]
 set split 0
@@ -106,6 +105,135 @@ foreach net [$block getNets] {
 }
 puts "Split $split long tree nets"
 
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Balance the clock regions
+# The tree builder builds each region's subtree for itself, so a small region
+# gets a shallow subtree and its flops are clocked up to 0.38 ns before those
+# of the largest regions (placement estimate at the slow corner). Each early
+# region gets as many buffers in series ahead of its region buffer as its lag
+# from the latest region's mean arrival is worth, in up to three rounds. A lag
+# is rounded down unless it reaches 0.7 of a stage, so that a region seldom
+# passes the latest one and the target stays put.
+proc clock_pins_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq $net} {
+      lappend pins [$inst getName]/CLK
+      continue
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL"} {
+      lappend pins {*}[clock_pins_below $output]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == 0} {
+    error "No clock arrival at [lindex $pins 0] and the rest of its region"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A stage of sg13g2_buf_8 adds about 0.1 ns at the slow corner.
+set stage_delay 0.1
+estimate_parasitics -placement
+foreach clock_name {core_clk host_clk} {
+  set region_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clock_region_${clock_name}_* [$inst getName]]} {
+      continue
+    }
+    set pins [clock_pins_below [[$inst findITerm X] getNet]]
+    if {[llength $pins]} {
+      dict set region_pins $inst $pins
+    }
+  }
+  for {set round 1} {$round <= 3} {incr round} {
+    set means [dict create]
+    dict for {inst pins} $region_pins {
+      dict set means $inst [mean_arrival $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early 0
+    dict for {inst mean} $means {
+      set stages [expr {int(($latest - $mean) / $stage_delay + 0.3)}]
+      if {$stages == 0} {
+        continue
+      }
+      incr early
+      puts [format "  %s: mean %.3f ns, %d more stages" [$inst getName] $mean $stages]
+      for {set stage 1} {$stage <= $stages} {incr stage} {
+        set input [$inst findITerm A]
+        set feed [$input getNet]
+        set name [$inst getName]_delay_${round}_$stage
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+      }
+    }
+    puts [format "Balance %s round %d: latest region mean %.3f ns, %d regions early" $clock_name $round $latest $early]
+    if {$early == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+# Update the arrivals for the path iterator of rise_arrival
+worst_slack -max
+
+# Dummy loads that the tree builder added to a net for balance
+proc dummy_loads {net} {
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set driven 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set driven 1
+      }
+    }
+    if {!$driven && [$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend dummies $inst
+    }
+  }
+  return $dummies
+}
+
 # Hang the macro clock pins on the register tree
 # Each macro gets a buffer of its own on the net that feeds a leaf buffer of
 # its capture flops, so that its clock pin sees the same number of stages as
@@ -174,33 +302,43 @@ dict for {inst_name pin_names} $macro_pins {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
   # Pick the leaf nearest the mean whose parent net has room for a load
+  # Where every such parent is full, the macro hangs one level further up,
+  # behind two buffers in series, which keeps the number of stages.
   set best ""
-  dict for {leaf_name leaf_arrivals} $leaves {
-    set leaf_net [$block findNet $leaf_name]
-    set driver [$leaf_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set leaf_buffer [$driver getInst]
-    set parent NULL
-    foreach iterm [$leaf_buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        set parent [$iterm getNet]
+  for {set levels 1} {$levels <= 2 && $best eq ""} {incr levels} {
+    dict for {leaf_name leaf_arrivals} $leaves {
+      set parent [$block findNet $leaf_name]
+      set leaf_buffer ""
+      for {set level 0} {$level < $levels && $parent ne "NULL"} {incr level} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+          set parent NULL
+          break
+        }
+        set leaf_buffer [$driver getInst]
+        set parent [[$leaf_buffer findITerm A] getNet]
       }
-    }
-    if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} {
-      continue
-    }
-    set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
-    set distance [expr {abs($leaf_mean - $mean)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf_buffer $parent $leaf_mean]
+      if {$parent eq "NULL" || [load_count $parent] - [llength [dummy_loads $parent]] >= 8} {
+        continue
+      }
+      set leaf_mean [expr {[tcl::mathop::+ {*}$leaf_arrivals] / [llength $leaf_arrivals]}]
+      set distance [expr {abs($leaf_mean - $mean)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf_buffer $parent $leaf_mean $levels]
+      }
     }
   }
   if {$best eq ""} {
     error "No leaf buffer with room behind $inst_name"
   }
-  lassign $best distance leaf_buffer parent leaf_mean
+  lassign $best distance leaf_buffer parent leaf_mean levels
+
+  # Make room on a full parent net by removing one of its dummy loads
+  if {[load_count $parent] >= 8} {
+    set dummy [lindex [dummy_loads $parent] 0]
+    puts "Removed dummy load [$dummy getName] from [$parent getName]"
+    odb::dbInst_destroy $dummy
+  }
 
   # Place the new buffer beside the first clock pin, outside the macro's halo
   set first_pin [$inst findITerm [lindex $pin_names 0]]
@@ -213,24 +351,23 @@ dict for {inst_name pin_names} $macro_pins {
     set pin_y [expr {[$box yMax] + $step}]
   }
   set buffer_name [string map {. _ \\ {} [ {} ] {}} $inst_name]_clock_buffer
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${buffer_name}_net]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
+  set net $parent
+  for {set level 1} {$level <= $levels} {incr level} {
+    set name [expr {$level == $levels ? $buffer_name : "${buffer_name}_$level"}]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
   }
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $net
   }
   incr hung [llength $pin_names]
-  puts [format "Hung %-50s %-12s on %s beside %s (capture mean %.3f ns, leaf %.3f ns)" \
-    $inst_name $pin_names [$parent getName] [$leaf_buffer getName] $mean $leaf_mean]
+  puts [format "Hung %-50s %-12s on %s beside %s, %d buffers (capture mean %.3f ns, leaf %.3f ns)" \
+    $inst_name $pin_names [$parent getName] [$leaf_buffer getName] $levels $mean $leaf_mean]
 }
 puts "Hung $hung macro clock pins on the register tree"
 
@@ -279,16 +416,19 @@ foreach clock [all_clocks] {
   }
 }
 
-# Buffer the other pad inputs of high fanout
+# Buffer the other pad inputs of high fanout, and the test inputs
 # The resizer leaves a net driven by a pad as it is, which left scan_en on
 # 5,150 pins with a 220 ns slew. A buffer at the pad lets repair_design fan
-# it out.
+# it out. A scan input drives one flop, but the wire to it is long: the pad
+# output of scan_in[3] reached 1.25 ns of slew at the slow corner (route_14).
 foreach inst [$block getInsts] {
   set output [$inst findITerm p2c]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || $inst in $clock_pads} {
     continue
   }
-  if {[llength [[$output getNet] getITerms]] > 9} {
+  set port_net [[$inst findITerm pad] getNet]
+  set test_input [expr {$port_net ne "NULL" && [regexp {^(scan_in|scan_en|test_mode)} [$port_net getName]]}]
+  if {$test_input || [llength [[$output getNet] getITerms]] > 9} {
     buffer_at_pad $inst sg13g2_buf_16
   }
 }

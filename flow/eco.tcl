@@ -7,7 +7,8 @@
 # capacitance, setup and then hold are repaired on the new global routes.
 # Incremental routing of the changed nets stopped on the detailed router's
 # misreading of its own wires (DRT-1010) and then on nets without guides.
-# The routed database before the repair is kept as 5_route_pre_eco.odb.
+# The repaired placement goes on to flow/eco_shift.tcl, which also repairs
+# hold in scan shift and routes in detail.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,34 +24,7 @@ set spef_dir $::env(RESULTS_DIR)/eco_spef
 file mkdir $spef_dir
 set analog_nets {line0_p line0_n ref0_hi ref0_lo ref0_cm line1_p line1_n ref1_hi ref1_lo ref1_cm sample_clk}
 
-# Extract at nominal and read the scaled copies at each corner
-proc read_extracted {} {
-  global spef_dir tech
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef_dir/nominal.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set in [open $spef_dir/nominal.spef]
-    set out [open $spef_dir/$corner.spef w]
-    while {[gets $in line] >= 0} {
-      if {[string match {\*C_UNIT *} $line]} {
-        set line "*C_UNIT $scale PF"
-      } elseif {$line eq "*DIVIDER /"} {
-        set line "*DIVIDER |"
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    # Names of the flat layout keep their slashes
-    sta::set_path_divider |
-    read_spef -corner $corner $spef_dir/$corner.spef
-    sta::set_path_divider /
-  }
-}
+source [file join $flow_dir eco_extract.tcl]
 
 proc report_slack {label} {
   puts [format "%s: setup WNS %.3f ns, TNS %.2f ns; hold WNS %.3f ns" $label \
@@ -107,27 +81,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_slack "Repaired, estimated"
 
-# Route in detail along the global routes
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-source [file join $flow_dir afe_signals_wire.tcl]
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-
-file rename -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
-write_db $::env(RESULTS_DIR)/5_route.odb
-
-# Time the result as before
-read_extracted
-report_slack "After the ECO, extracted"
+# Keep the repaired placement for the scan shift repair and detailed routing
+# (flow/eco_shift.tcl), which read other constraints and so need a session of
+# their own
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

@@ -9,6 +9,7 @@ set insertion_limit [setting INSERTION_LIMIT 3.5]
 set skew_limit [setting SKEW_LIMIT 0.7]
 set sram_early_limit [setting SRAM_EARLY_LIMIT 0.1]
 set slew_limit [setting CLOCK_SLEW_LIMIT none]
+set sink_slew_limit [setting CLOCK_PIN_SLEW_LIMIT 0.150]
 set worst_count [setting WORST_COUNT 10]
 
 say "Clock tree report: $database"
@@ -142,6 +143,7 @@ foreach name $macro_pins {
 # Read the slew at every pin of both trees
 say ""
 set slews {}
+set sink_slews {}
 set pending {}
 foreach clock [all_clocks] { lappend pending {*}[get_property $clock sources] }
 while {[llength $pending]} {
@@ -150,13 +152,20 @@ while {[llength $pending]} {
     set name [get_full_name $pin]
     if {[dict exists $slews $name]} continue
     dict set slews $name [expr {[get_property $pin slew_max] * 1.0}]
+    set fanout 0
     foreach vertex [$pin vertices] {
         set edges [$vertex out_edge_iterator]
         while {[$edges has_next]} {
             set next [[$edges next] to_pin]
-            if {[sta::is_clock $next]} { lappend pending $next }
+            if {[sta::is_clock $next]} {
+                lappend pending $next
+                incr fanout
+            }
         }
         $edges finish
+    }
+    if {$fanout == 0 && [get_property $pin direction] eq "input"} {
+        dict set sink_slews $name [dict get $slews $name]
     }
 }
 if {[dict size $slews] == 0} {
@@ -175,8 +184,17 @@ if {[dict size $slews] == 0} {
         say [format "  pins over the slew limit of %.3f ns: %d: %s" $slew_limit $over $verdict]
         if {$over} { lappend failures "$over clock pins over $slew_limit ns slew" }
     } else {
-        say "  no slew limit given"
+        say "  no slew limit for the tree's inner pins"
     }
+
+    # Clock pins of flops, latches and macros
+    set ranked [lsort -real -decreasing -stride 2 -index 1 $sink_slews]
+    set over 0
+    dict for {name slew} $sink_slews { if {$slew > $sink_slew_limit} { incr over } }
+    set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+    say [format "Clock pins: %d, worst slew %.3f ns at %s" [dict size $sink_slews] [lindex $ranked 1] [lindex $ranked 0]]
+    say [format "  pins over the clock-pin slew limit of %.3f ns: %d: %s" $sink_slew_limit $over $verdict]
+    if {$over} { lappend failures "$over clock pins over $sink_slew_limit ns slew" }
 }
 
 # Sum the core utilization
