@@ -115,6 +115,68 @@ proc load_count {net} {
   return $count
 }
 
+# Split tree nets of more than eight loads
+# Where the segments of a region's H-tree are short, the tree builder leaves
+# their levels without buffers, so the root of route_15's north-west host_clk
+# region drove its 16 leaf buffers directly, twice the Liberty's fanout limit.
+# Such a net's loads are halved by place, each half behind a buffer at its
+# centre, until no net has more than eight. The balance below then takes up
+# the extra stage.
+proc split_fanout {net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set middle [expr {[llength $loads] / 2}]
+  set added 0
+  foreach half [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $half {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set name [$net getName]_half_[incr ::fanout_splits]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $buffer setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+    $buffer setPlacementStatus PLACED
+    set half_net [odb::dbNet_create $block ${name}_net]
+    $half_net setSigType CLOCK
+    foreach load $half {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $half_net
+    incr added [expr {1 + [split_fanout $half_net]}]
+  }
+  return $added
+}
+
+set ::fanout_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set added [split_fanout $net]
+  if {$added} {
+    puts "Split [$net getName] by fanout: $added buffers"
+  }
+}
+
 # Balance the clock regions
 # The tree builder builds each region's subtree for itself, so a small region
 # gets a shallow subtree and its flops are clocked up to 0.38 ns before those

@@ -152,19 +152,20 @@ while {[llength $pending]} {
     set name [get_full_name $pin]
     if {[dict exists $slews $name]} continue
     dict set slews $name [expr {[get_property $pin slew_max] * 1.0}]
-    set fanout 0
     foreach vertex [$pin vertices] {
         set edges [$vertex out_edge_iterator]
         while {[$edges has_next]} {
             set next [[$edges next] to_pin]
-            if {[sta::is_clock $next]} {
-                lappend pending $next
-                incr fanout
-            }
+            if {[sta::is_clock $next]} { lappend pending $next }
         }
         $edges finish
     }
-    if {$fanout == 0 && [get_property $pin direction] eq "input"} {
+}
+
+# Clock pins of flops, latches and macros
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $slews $name]} {
         dict set sink_slews $name [dict get $slews $name]
     }
 }
@@ -187,7 +188,6 @@ if {[dict size $slews] == 0} {
         say "  no slew limit for the tree's inner pins"
     }
 
-    # Clock pins of flops, latches and macros
     set ranked [lsort -real -decreasing -stride 2 -index 1 $sink_slews]
     set over 0
     dict for {name slew} $sink_slews { if {$slew > $sink_slew_limit} { incr over } }

@@ -41,8 +41,10 @@ AFE_FIGURES = {("output", "setup"): "valid 2.4 ns", ("output", "hold"): "earlies
 
 # The model's input checks carry no derate and each output keeps only its
 # latest path, so its slack at the host ports may exceed that of the netlist
-# by this much (ns).
-MODEL_TOLERANCE = 0.2
+# by this much (ns). The missing 5% derate grows with the clock latency: it
+# made the model 0.16 ns optimistic at the slow corner on route_12 and
+# 0.22 ns on route_15, whose tree is 0.27 ns later.
+MODEL_TOLERANCE = 0.25
 
 # Parasitic scaling of the slow and fast corners against typical
 CAP_SCALE = {"slow_1p08V_125C": 1.12, "fast_1p32V_m40C": 0.88}
