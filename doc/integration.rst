@@ -138,7 +138,7 @@ and the core grid. The voltages of each corner are given under Corners below.
 ==========  ====  ===============  ==================================
 Net         Pads  Current per AFE  Current in all
 ==========  ====  ===============  ==================================
-``VDD``     6                      112 mA without the pads (route_12)
+``VDD``     6                      111 mA without the pads (route_15)
 ``VSS``     6                      return of ``VDD``
 ``IOVDD``   4                      not reported
 ``IOVSS``   4                      return of ``IOVDD``
@@ -147,19 +147,23 @@ Net         Pads  Current per AFE  Current in all
 ``AVSS``    3     39 mA (return)   78 mA
 ==========  ====  ===============  ==================================
 
-The ``VDD`` current is taken from the project's power report of route_12 at the
+The ``VDD`` current is taken from the project's power report of route_15 at the
 typical corner, with 0.2 transitions a ``core_clk`` cycle on every net and input
-and both clocks at their constraint frequency. The report gives 197.9 mW in all,
-of which 134.3 mW is drawn by the core cells and macros (112 mA at 1.20 V) and
+and both clocks at their constraint frequency. The report gives 197.0 mW in all,
+of which 133.4 mW is drawn by the core cells and macros (111 mA at 1.20 V) and
 63.5 mW by the pads. It charges the pads to the core rails, so it gives no
-``IOVDD`` current. The static drop at that load is 1.19% on ``VDD`` and 1.17% on
-``VSS``, against a limit of 3% (route_12).
+``IOVDD`` current. The static drop at that load is 1.20% on ``VDD`` and 1.17% on
+``VSS``, against a limit of 3%. The sign-off's own power check, with the
+activity of the bench's sustained workload, gives 274.6 mW, of which 147.0 mW
+is charged to the 18 analog pads through their unconnected 15 pF ``padres``
+pin at the tool's default activity, and a static drop of 1.08% on ``VDD`` and
+0.90% on ``VSS`` (route_15).
 
 The AFE currents are requirements of the AFE. They are not in its Liberty, which
 has no leakage, so the power report leaves them out. The AFE supply wiring on
 the die is sized from this table (Specification, section Power). Its
 electromigration check puts the worst wire or cut at 51.8% of its DC limit, on
-TopMetal1 (route_12). The limits are the technology LEF's, which hold for 105 C.
+TopMetal1 (route_15). The limits are the technology LEF's, which hold for 105 C.
 
 Clocks and board timing
 -----------------------
@@ -189,8 +193,9 @@ Pins                                                                   Requireme
 ``host_out_data[7:0]``, ``host_out_valid``, ``host_out_sop``, ``irq``  Valid at most 12 ns after the edge into 10 pF, with no change before the edge
 =====================================================================  ===============================================
 
-The sign-off timing of route_12 meets these figures, with a worst setup slack of
-0.122 ns and a worst hold slack of 0.040 ns over the whole chip.
+The sign-off timing of route_15 meets these figures, with a worst setup slack of
+0.125 ns and a worst hold slack of 0.084 ns over the whole chip. At the host
+output pads the setup slack is 3.409 ns at the slow corner.
 
 ``rst_n`` asserts at once. You must hold it low for at least 200 ns with both
 clocks running, and its release needs no timing against either clock, because
@@ -205,7 +210,7 @@ Every flop is a scan flop. After placement the flops are stitched into four
 chains in the order of their places, so the length and order of each chain
 change from one build to the next. Each build lists its chains in
 ``$(RESULTS)/scan_chains.tsv`` with the chain, position, instance, cell and clock
-of every stage, and patterns must be made from that list. The chains of route_12
+of every stage, and patterns must be made from that list. The chains of route_15
 are:
 
 =====  ================================  =====  ===========================================================
@@ -240,7 +245,7 @@ reaches every register at once and must stay high while you shift. The
 constraints of this mode time ``host_out_*`` and ``irq`` like ``scan_out``. The
 scan shift simulation (``tests/scan/run.sh``) follows this protocol with the host
 inputs held low and the analog pins left open, and it compares every chain
-against the chain list. It passed on the final netlist of route_12. The project
+against the chain list. It passed on the final netlist of route_15. The project
 times and simulates the shift only.
 
 AFE macro views
@@ -325,16 +330,16 @@ delay, so expect hold buffers on these 17 nets wherever the flop clock arrives
 later than the AFE clock pin.
 
 The AFE pin report (``scripts/afe_pin_report.tcl``) checks every AFE pin against
-these figures on the final layout. In route_12 all 94 checks passed at each
+these figures on the final layout. In route_15 all 94 checks passed at each
 corner, with these margins (ns):
 
 ===============  ================  ======================  ======================
 Corner           ``clk`` arrival,  Worst setup slack,      Worst hold slack,
                  AFE 0 and AFE 1   outputs and inputs      outputs and inputs
 ===============  ================  ======================  ======================
-slow_1p08V_125C  2.161, 2.327      3.245, 3.984            0.324, 0.634
-typ_1p20V_25C    1.407, 1.548      3.822, 4.698            0.173, 0.249
-fast_1p32V_m40C  0.954, 1.072      4.157, 5.122            0.099, 0.039
+slow_1p08V_125C  2.446, 2.463      2.965, 4.106            0.324, 0.732
+typ_1p20V_25C    1.585, 1.610      3.652, 4.770            0.174, 0.338
+fast_1p32V_m40C  1.101, 1.122      4.036, 5.145            0.101, 0.130
 ===============  ================  ======================  ======================
 
 Assumptions
@@ -343,8 +348,8 @@ Assumptions
 The figures above are the AFE's requirements, not a characterization. The AFE
 has no earliest output time yet, so the views assume 0 ns until the AFE design
 gives a figure. Every hold check on ``rx_sample`` and ``rx_strobe`` rests on that
-assumption, and the tightest has 0.099 ns of slack at the fast corner
-(route_12). A later earliest time only adds hold slack.
+assumption, and the tightest has 0.101 ns of slack at the fast corner
+(route_15). A later earliest time only adds hold slack.
 
 Corners
 -------
@@ -425,13 +430,21 @@ Where ``<corner>`` stands, there is one file for each of ``slow_1p08V_125C``,
 their verdict, so that ``make check-views`` and the sign-off can judge them. The
 timing model has no derate on its input checks and keeps only the latest path of
 each output, so its slack at the host ports can exceed that of the netlist.
-``make check-views`` allows a difference of 0.2 ns.
+The missing derate grows with the clock latency: on route_15 the model read
+0.219 ns optimistic at the slow corner, 0.141 ns at typical and 0.096 ns at
+fast, at ``host_in_data[0]``. ``make check-views`` allows a difference of
+0.25 ns. Add that margin where you time the chip's ports with the model.
+
+The abstract LEF and the GDS place each analog signal port (``line*``,
+``ref*``, ``sample_clk``) on a 1.2 um Metal3 square at the inner edge of its
+pad, where the AFE wiring meets the pad, and not on its bond pad. The bond pad
+is joined to that net through the pad cell, as for every other pad.
 
 To rebuild the views from a clean checkout, set ``PDK_ROOT`` and ``FLOW_HOME``
 and run ``make signoff``. It clears the flow's results, runs the flow from
 synthesis to the finished GDS, writes the views, and then runs the sign-off
-command and every project check, the view check included. In route_12 it took
-2 h 11 min on eight threads. The other targets are:
+command and every project check, the view check included. In route_15 it took
+2 h 31 min on eight threads. The other targets are:
 
 - ``make views`` runs whatever flow stages are missing and writes the views.
 - ``make views-only`` writes the views of a finished build without its flow

@@ -82,7 +82,7 @@ prints ``FIGURE symbol_cycles`` and ``FIGURE loop_cycles`` from the chip's own
      - 19 of 20
    * - Line and branch coverage
      - 90%
-     - 99.2% and 99.2%
+     - 99.75% and 99.46%
 
 One control mutant survives: the write-back-done flag of the pass sequencer stuck
 at 1. Pair 1's sign always reaches the lanes six cycles after the last

@@ -256,3 +256,21 @@ threads).
      - 0 router violations; KLayout DRC clean
      - not read
      - ``route_14`` in ``route_13.rst``
+   * - cts_02 to cts_05
+     - trials of the tree step on route_12's placement, judged at global route: clock regions, with and without balance, and the fanout split
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - not read
+     - "Tree trials" in ``route_15.rst``
+   * - route_15
+     - clean ``make signoff`` of ``2e7a997``: clock tree by region, scan shift hold repair; SIGNOFF FAIL on one clock net's fanout (16, at most 8)
+     - +0.125
+     - 0
+     - +0.084
+     - 0
+     - 0 router violations; signoff ``drc`` passes
+     - 1,248,555 (cells, from the clock report)
+     - ``route_15.rst``
