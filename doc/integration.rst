@@ -454,5 +454,13 @@ command and every project check, the view check included. In route_15 it took
   ports of the netlists, LEF, Liberty and GDS to one another, and it times the
   model against the netlist with its parasitics.
 
+The view check does not compare the GDS with the netlist transistor by
+transistor, which the sign-off's LVS does, and it reads only the top cell, its
+extent and its labels. It checks the SDC of scan shift but writes no timing
+model for that mode. It compares the AFE behavioural model only byte for byte
+with the one the bench uses, and it does not read the SPEF written for the
+routed database. Time the netlist SPEF against the netlist with supply pins:
+the plain netlist leaves out the antenna cells, whose nets the SPEF holds.
+
 ``NUM_CORES`` sets the threads (4 unless set), and ``RUN`` names the run in the
 manifest, the build folder's name unless set.
