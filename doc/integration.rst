@@ -193,9 +193,11 @@ Pins                                                                   Requireme
 ``host_out_data[7:0]``, ``host_out_valid``, ``host_out_sop``, ``irq``  Valid at most 12 ns after the edge into 10 pF, with no change before the edge
 =====================================================================  ===============================================
 
-The sign-off timing of route_15 meets these figures, with a worst setup slack of
-0.125 ns and a worst hold slack of 0.084 ns over the whole chip. At the host
-output pads the setup slack is 3.409 ns at the slow corner.
+The sign-off timing of route_16 meets these figures at the host pads, with
+3.386 ns of setup slack at the host output pads at the slow corner and a worst
+hold slack of 0.079 ns over the whole chip. Inside the chip, route_16 misses
+setup by 0.073 ns on one path and the slew limit at two SRAM pins, which the
+README lists as open; route_15 met setup with 0.125 ns to spare.
 
 ``rst_n`` asserts at once. You must hold it low for at least 200 ns with both
 clocks running, and its release needs no timing against either clock, because

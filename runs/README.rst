@@ -274,3 +274,12 @@ threads).
      - 0 router violations; signoff ``drc`` passes
      - 1,248,555 (cells, from the clock report)
      - ``route_15.rst``
+   * - route_16
+     - clean ``make signoff`` of ``8c11c12``: fanout split of the tree; SIGNOFF FAIL on two pins' slew at bank 6 and one history window path; ``--release`` FAIL on the same and on the record
+     - -0.073
+     - -0.073
+     - +0.079
+     - 0
+     - 0 router violations; signoff ``drc`` passes
+     - 1,248,909 (cells, from the clock report)
+     - ``route_16.rst``

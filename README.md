@@ -8,45 +8,44 @@ sign-LMS. Residuals and configuration replies go back to the host on an 8-bit
 stream. The chip has 72 pads, runs its core at 133 MHz, and holds eight two-port
 256x32 coefficient banks, two 64x64 history SRAMs and the two AFE hard macros.
 
-<img src="runs/route_15_small.png" alt="Routed shdsl_ec_chip" width="360">
+<img src="runs/route_16_small.png" alt="Routed shdsl_ec_chip" width="360">
 
-The picture is the routed design (run `route_15`): pads all round, the two
+The picture is the routed design (run `route_16`): pads all round, the two
 history SRAMs at the north, two columns of four coefficient banks facing across
 their lane channels, and the two AFEs on the south edge above their pads.
 
 ## Targets and results
 
-The figures are from run `route_15` (recorded in `runs/route_15.rst`): a clean
-`make signoff` from synthesis to the project's checks, on commit `2e7a997`, in
-a fresh checkout with an empty build folder. The clock report figures are
-from `scripts/clock_report.tcl` of commit `8c11c12` run on that build, since
-the script of `2e7a997` judged the wrong pins. `runs/signoff.csv` holds the
-figures that `route_15` recorded.
+The figures are from run `route_16` (recorded in `runs/route_16.rst`): a clean
+`make signoff` from synthesis to the project's checks, on commit `8c11c12`, in
+a fresh checkout with an empty build folder. The commits after it add run
+records and documents only. `runs/signoff.csv` holds the figures that
+`route_16` recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol period (tick to ready) | at most 93 cycles | 91 cycles | bench `workload`, signoff `bench` |
 | Loop (last read to sign at every lane) | at most 10 cycles | 10 cycles | bench `workload`, signoff `bench` |
 | Residuals against the reference model | bit-exact | 2,000 ticks exact | bench `workload` |
-| Logic cells (estimate) | about 30,000 | 34,664 standard cells after synthesis (signoff `size` passes, ceiling 60,000) | `route_15` |
-| Core and die | 52% starting utilization, die at most 6,760,000 um2 | core 1899.4 x 1897.6 um, die 2600 x 2600 um (6,760,000 um2, signoff `goals` passes); 51.9% of the core at the floorplan, 55.3% after placement (window 47 to 60%), 67.2% after routing, macros included | `route_15` |
-| Routed setup slack, every corner and mode | at least 0 | +0.125 ns, signoff `slack` passes | `route_15` |
-| Routed hold slack, every corner and mode | at least 0 | +0.084 ns (functional and scan shift, fast), signoff `slack` passes | `route_15` |
-| Slew, capacitance and fanout limits | none over | one clock net with 16 loads (at most 8), signoff `electrical` fails; fixed in `8c11c12` | `route_15` |
-| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.681 slow, 1.769 typ, 1.242 fast | `route_15` |
-| Clock skew | at most 0.7 ns | core_clk 0.331 slow, 0.251 typ, 0.205 fast; host_clk 0.296, 0.221, 0.175 | `route_15` |
-| Clock-pin slew | at most 150 ps | 57.3 ps at typical (signoff `clocks` passes); 87, 57 and 39 ps at slow, typical and fast | `route_15` |
-| SRAM clock pins against their flops | at most 0.1 ns early | every pin within | `route_15` |
+| Logic cells (estimate) | about 30,000 | 34,664 standard cells after synthesis (signoff `size` passes, ceiling 60,000) | `route_16` |
+| Core and die | 52% starting utilization, die at most 6,760,000 um2 | core 1899.4 x 1897.6 um, die 2600 x 2600 um (6,760,000 um2, signoff `goals` passes); 51.9% of the core at the floorplan, 55.3% after placement (window 47 to 60%), 67.2% after routing, macros included | `route_16` |
+| Routed setup slack, every corner and mode | at least 0 | -0.073 ns at slow, one endpoint (listed miss); +0.125 ns on `route_15` | `route_16` |
+| Routed hold slack, every corner and mode | at least 0 | +0.079 ns (functional and scan shift, fast), signoff `slack` | `route_16` |
+| Slew, capacitance and fanout limits | none over | two SRAM pins at 0.659 ns against 0.595 at slow (listed miss); fanout met | `route_16` |
+| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.746 slow, 1.823 typ, 1.282 fast | `route_16` |
+| Clock skew | at most 0.7 ns | core_clk 0.361 slow, 0.282 typ, 0.228 fast; host_clk 0.149, 0.113, 0.093 | `route_16` |
+| Clock-pin slew | at most 150 ps | 58.4 ps at typical (signoff `clocks` passes); 89, 58 and 40 ps at slow, typical and fast | `route_16` |
+| SRAM clock pins against their flops | at most 0.1 ns early | every pin within | `route_16` |
 | Host input stream | 10 ns max, 2 ns min input delay | constrained, met | `constraints/func.sdc`, signoff `slack` |
-| Host output stream | valid 12 ns after host_clk into 10 pF | met, 3.409 ns to spare at slow | signoff `slack` |
-| AFE pins against their figures | every pin within | 94 of 94 at each corner | `route_15` |
-| Static IR drop | 3% per core rail | 1.08% VDD, 0.90% VSS (signoff `ir`, workload activity) | `route_15` |
-| Power | reported | 274.6 mW at typical on the workload run (signoff `power`); 147.0 mW of it is on the 18 analog pads, from their unconnected 15 pF `padres` pin at the tool's default activity | `route_15` |
-| AFE supply electromigration | within DC limits | worst element 51.8% of its limit | `route_15` |
-| Metal density | 35% of the die, 25% in every 800 um window | signoff `drc` passes | `route_15` |
-| Signal routing layers | Metal1 to Metal5 | none above Metal5 outside the pads (`scripts/check_floorplan.py --routed`) | `route_15` |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants` |
-| Coverage | 90% of lines and branches | 99.75% and 99.46% | signoff `coverage`, `route_15` |
+| Host output stream | valid 12 ns after host_clk into 10 pF | met, 3.386 ns to spare at slow | signoff `slack`, `route_16` |
+| AFE pins against their figures | every pin within | 94 of 94 at each corner | `route_16` |
+| Static IR drop | 3% per core rail | 1.08% VDD, 0.91% VSS (signoff `ir`, workload activity) | `route_16` |
+| Power | reported | 274.6 mW at typical on the workload run (signoff `power`); 147.0 mW of it is on the 18 analog pads, from their unconnected 15 pF `padres` pin at the tool's default activity (`route_15`) | `route_16` |
+| AFE supply electromigration | within DC limits | worst element 51.8% of its limit | `route_16` |
+| Metal density | 35% of the die, 25% in every 800 um window | signoff `drc` passes | `route_16` |
+| Signal routing layers | Metal1 to Metal5 | none above Metal5 outside the pads (`scripts/check_floorplan.py --routed`) | `route_16` |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants`, `route_16` |
+| Coverage | 90% of lines and branches | 99.75% and 99.46% | signoff `coverage`, `route_16` |
 
 ## Running
 
@@ -77,9 +76,9 @@ simulations of the final netlist, the floorplan and scan-chain check of the
 placed database with the layer check of the routed one, the AFE supply
 electromigration check and the check of the views (`make check-views`). It
 fails when any of them fails; a floorplan check whose row is in
-`signoff/pending` is reported as open instead, in CI too. It took 2 h 31 min
+`signoff/pending` is reported as open instead, in CI too. It took 2 h 27 min
 on eight threads, about an hour of it the sign-off command
-(`runs/route_15.rst`). `make signoff-checks` runs the sign-off command and the
+(`runs/route_16.rst`). `make signoff-checks` runs the sign-off command and the
 checks alone on a finished build, so a build can be taken on from the stage
 that changed.
 
@@ -98,28 +97,31 @@ checks.
 
 ## Status
 
-Not signed off. Run `route_15` (`runs/route_15.rst`), a clean `make signoff`
-of commit `2e7a997`, ended `SIGNOFF FAIL` on one item: the root buffer of one
-host_clk region drove 16 leaf buffers, twice the fanout limit of 8 (signoff
-`electrical`). Every other group passed, 28 of them, among them `clocks`
-(clock-pin slew 57.3 ps at typical, at most 150), `slack` (setup +0.125 ns,
-hold +0.084 ns in both modes at every corner), `gatesim`, `power`, `ir`,
-`drc`, `lvs` and `goals`. Commit `8c11c12` splits such nets after the tree is
-built; it has not yet been through a whole `make signoff`. The project's clock
-report and view check failed in that run for faults of their own, which
-`8c11c12` mends; run again on the same build, both pass.
+Not signed off, and release 1.0 is not cut. Run `route_16`
+(`runs/route_16.rst`), a clean `make signoff` of commit `8c11c12`, ended
+`SIGNOFF FAIL` on two groups, with 27 passed, among them `clocks`, `gatesim`,
+`power`, `ir`, `drc`, `lvs` and `goals`; every project check passed on it.
+`signoff run --release` on the same build ended `SIGNOFF FAIL` on the same two
+groups and on `record`, since the figures that commit carries were
+`route_11`'s. No `tool:` row stands.
 
-The RTL is frozen. The core is 1899.4 x 1897.6 um at (350.4, 351.5) um and
-the die 2600 x 2600 um; the placed design fills 55.3% of the core and the
-routed design 67.2%, macros included (run `route_15`). `signoff/pending` is
-empty.
+Open (`signoff/pending`):
 
-Open:
+- Slew at the read enables of bank 6 (`A_REN`, `A_MEN`): 0.659 ns at the slow
+  corner against the SRAM's 0.595 ns. One `sg13g2_buf_2` from placement drives
+  both over 430 um of wire, and the repair after routing, which works on the
+  global routes' estimate, did not resize it (`route_16`).
+- Setup at the slow corner: -0.073 ns on one endpoint, the history offset to
+  window bit 33, whose last gate drives 0.211 pF with a 1.95 ns slew; the
+  repair's estimate read +0.075 ns (`route_16`). The same commit's flow gave
+  +0.125 ns on `route_15`'s layout, before the fanout split changed the tree.
 
-- The fanout of one clock net (above), fixed in `8c11c12`, not yet confirmed
-  by a whole run.
-- Release 1.0 is not cut: `signoff run --release` has not been run on a
-  passing build.
+Both are weak drivers on long routed nets that the estimate sees as shorter
+than the extraction does. The next change is a sizing pass on the extracted
+parasitics of the routed layout, before it is routed again.
+
+Also open:
+
 - The power figure of the sign-off counts 147.0 mW on the analog pads, from
   their unconnected `padres` pin at the tool's default activity; the logic,
   clock tree and macros draw the rest.
@@ -130,11 +132,16 @@ Open:
   square at the inner edge of its pad, where the AFE wiring meets it, not on
   its bond pad.
 
-Closed by `route_15`: the clock-pin slew (three pins over on `route_12`, worst
-217.0 ps; now 57.3 ps), the scan shift hold that the repair did not see
-(`route_14`: -0.022 ns), the slew of the scan input pads, the zero-delay scan
-shift simulation, and the power, IR-drop and final-netlist gatesim checks of
-the sign-off command, which run with a model of the analog pad as a bare pin.
+Closed by `route_15` and `route_16`: the clock-pin slew (three pins over on
+`route_12`, worst 217.0 ps; now 58.4 ps), the fanout of the tree (16 loads on
+`route_15`), the scan shift hold that the repair did not see (`route_14`:
+-0.022 ns), the slew of the scan input pads, the zero-delay scan shift
+simulation, and the power, IR-drop and final-netlist gatesim checks of the
+sign-off command, which run with a model of the analog pad as a bare pin.
+
+The RTL is frozen. The core is 1899.4 x 1897.6 um at (350.4, 351.5) um and
+the die 2600 x 2600 um; the placed design fills 55.3% of the core and the
+routed design 67.2%, macros included (run `route_16`).
 
 ## Documents
 
