@@ -196,8 +196,8 @@ Pins                                                                   Requireme
 The sign-off timing of route_16 meets these figures at the host pads, with
 3.386 ns of setup slack at the host output pads at the slow corner and a worst
 hold slack of 0.079 ns over the whole chip. Inside the chip, route_16 misses
-setup by 0.073 ns on one path and the slew limit at two SRAM pins, which the
-README lists as open; route_15 met setup with 0.125 ns to spare.
+setup by 0.073 ns on one path and the slew limit at two SRAM pins, both listed
+as open misses; route_15 met setup with 0.125 ns to spare.
 
 ``rst_n`` asserts at once. You must hold it low for at least 200 ns with both
 clocks running, and its release needs no timing against either clock, because
