@@ -147,6 +147,16 @@ Own checks
      - Insertion from the ``core_clk`` pad to every sink, skew, SRAM clock pins against their capture flops, utilization and clock-pin slew, one corner a run
    * - ``scripts/afe_pin_report.tcl``
      - Every AFE digital pin against its figures at one corner: clock arrival, output valid, setup and hold
+   * - ``scripts/check_floorplan.py --routed``
+     - No wire or via of a signal or clock net above Metal5 outside the pad and bond-pad cells of the routed database
+   * - ``tests/scan/run.sh``
+     - In Icarus, with 100 ps of clock-to-output on every sequential cell, every chain shifts from ``scan_in`` to ``scan_out`` and every stage holds its bit in the order of the chain list
+   * - ``tests/views/check_views.py``
+     - The hand-off views against the manifest, one another and the sign-off's constraints, the Liberty models timed against the netlist with its parasitics, and the GDS top cell and labels against the ports
+   * - ``scripts/power_report.tcl``
+     - Power at 0.2 activity and static IR drop from the core supply pads at the typical corner, beside the sign-off's own power and IR checks
+   * - ``scripts/check_afe_em.py``
+     - DC electromigration of every wire and cut of the AFE supply nets at the stated currents
 
 Each of these was seen to fail on a deliberately broken input, as its record or
 commit message says.
