@@ -80,6 +80,18 @@ a long routed net, which the estimate sees as shorter than the extraction
 does. The next change is a sizing pass on the extracted parasitics of the
 routed layout, ahead of the reroute, where no new net lacks parasitics.
 
+A first trial of that pass, outside the committed flow, ran on a copy of
+this run's routed layout before its repair: ``repair_design`` and
+``repair_timing -setup -sequence "sizeup,swap"`` on the extracted wires::
+
+   Routed, extracted: setup WNS -0.007 ns, TNS -0.01 ns; hold WNS 0.083 ns
+   Sized on the extracted wires: setup WNS 0.117 ns, TNS 0.00 ns; hold WNS 0.083 ns
+
+The repair then stopped at pin access (``DRT-0073 No access point for
+fanout24199/A``), because ``repair_design`` had added buffers that were not
+legalized before the global route. The pass needs a ``detailed_placement``
+after it; whether the two misses clear was not seen in this session.
+
 Project checks
 --------------
 
