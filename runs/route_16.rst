@@ -89,8 +89,11 @@ this run's routed layout before its repair: ``repair_design`` and
 
 The repair then stopped at pin access (``DRT-0073 No access point for
 fanout24199/A``), because ``repair_design`` had added buffers that were not
-legalized before the global route. The pass needs a ``detailed_placement``
-after it; whether the two misses clear was not seen in this session.
+legalized before the global route. A second trial with a
+``detailed_placement`` after the pass stopped on ``DPL-0036``, because the
+routed layout still held its filler cells at that point. The pass therefore
+needs ``remove_fillers`` ahead of it and a ``detailed_placement`` after it;
+whether the two misses clear was not seen.
 
 Project checks
 --------------
