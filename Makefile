@@ -56,6 +56,8 @@ route: platform
 # repair of route_09 fell short of the repair's own estimate.
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.05
+# Setup margin of the sizing on the extracted wires, ahead of the reroute
+ECO_SIZE_SETUP_MARGIN ?= 0.2
 
 # The repair runs once: it keeps the routed database as 5_route_pre_eco.odb.
 # flow/eco.tcl repairs the functional mode on fresh global routes, and
@@ -67,7 +69,8 @@ ECO_SHIFT_HOLD_MARGIN ?= 0.08
 eco: route
 	test -f $(RESULTS)/5_route_pre_eco.odb || test -f $(RESULTS)/5_4_eco_placed.odb || \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SIZE_SETUP_MARGIN=$(ECO_SIZE_SETUP_MARGIN)
 	test -f $(RESULTS)/5_route_pre_eco.odb || \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift \
 		SHIFT_SDC_FILE=$(CURDIR)/constraints/scan_shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)

@@ -35,6 +35,24 @@ read_extracted
 report_slack "Routed, extracted"
 report_checks -path_delay max -group_path_count 3 -format end
 
+# Size drivers on the extracted wires first
+# The repair below works on the global routing's estimates. Those read a
+# driver's load short where the detailed route detours: on route_16 a nand2_1
+# drove 0.211 pF with a 1.95 ns slew to a -0.073 ns setup miss, and a buf_2
+# drove an SRAM's enables over 430 um to a 0.659 ns slew, while the estimates
+# passed both. Here every net still has its extracted parasitics, so slew and
+# capacitance are repaired and setup drivers sized against the layout itself.
+# Buffers that repair_design adds have no parasitics yet; the global route
+# and repair below time them. The fillers go first, so that the resized and
+# new cells can be legalized before pin access.
+remove_fillers
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SIZE_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+detailed_placement
+check_placement -verbose
+report_slack "Sized on the extracted wires"
+report_checks -path_delay max -group_path_count 3 -format end
+
 # Draw the AFE analog nets as special wires again, for the router to avoid
 foreach name $analog_nets {
   set net [$block findNet $name]
@@ -50,7 +68,6 @@ source [file join $flow_dir afe_signals.tcl]
 # every net that it buffers without parasitics. Those nets were timed with
 # none, and the repair of route_08 ended at +0.109 ns on its own figures and at
 # -0.461 ns extracted. The detailed router then follows the same global routes.
-remove_fillers
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
