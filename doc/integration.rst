@@ -7,6 +7,11 @@ pads, 18 on each side, inside the kit's seal ring. Every pad carries a
 pads, and the line, reference, sample clock and supply pins of the two AFE hard
 macros come straight out to analog pads on the south side.
 
+These notes describe release 1.0: the views that ``make signoff`` writes from
+commit ``f546ae9``, signed off in run route_17 (``SIGNOFF PASS`` from the
+sign-off command, with and without ``--release``, and every project check
+passing). Figures marked route_17 are from that run.
+
 Pad ring
 --------
 
@@ -138,7 +143,7 @@ and the core grid. The voltages of each corner are given under Corners below.
 ==========  ====  ===============  ==================================
 Net         Pads  Current per AFE  Current in all
 ==========  ====  ===============  ==================================
-``VDD``     6                      111 mA without the pads (route_15)
+``VDD``     6                      111 mA without the pads (route_17)
 ``VSS``     6                      return of ``VDD``
 ``IOVDD``   4                      not reported
 ``IOVSS``   4                      return of ``IOVDD``
@@ -147,23 +152,24 @@ Net         Pads  Current per AFE  Current in all
 ``AVSS``    3     39 mA (return)   78 mA
 ==========  ====  ===============  ==================================
 
-The ``VDD`` current is taken from the project's power report of route_15 at the
+The ``VDD`` current is taken from the project's power report of route_17 at the
 typical corner, with 0.2 transitions a ``core_clk`` cycle on every net and input
 and both clocks at their constraint frequency. The report gives 197.0 mW in all,
-of which 133.4 mW is drawn by the core cells and macros (111 mA at 1.20 V) and
+of which 133.5 mW is drawn by the core cells and macros (111 mA at 1.20 V) and
 63.5 mW by the pads. It charges the pads to the core rails, so it gives no
 ``IOVDD`` current. The static drop at that load is 1.20% on ``VDD`` and 1.17% on
 ``VSS``, against a limit of 3%. The sign-off's own power check, with the
-activity of the bench's sustained workload, gives 274.6 mW, of which 147.0 mW
-is charged to the 18 analog pads through their unconnected 15 pF ``padres``
-pin at the tool's default activity, and a static drop of 1.08% on ``VDD`` and
-0.90% on ``VSS`` (route_15).
+activity of the bench's sustained workload, gives 274.6 mW, of which 149.8 mW
+is charged to the pad cells, most of it to the 18 analog pads through their
+unconnected 15 pF ``padres`` pin at the tool's default activity (147.0 mW on
+route_15), and a static drop of 1.08% on ``VDD`` and 0.91% on ``VSS``
+(route_17).
 
 The AFE currents are requirements of the AFE. They are not in its Liberty, which
 has no leakage, so the power report leaves them out. The AFE supply wiring on
 the die is sized from this table (Specification, section Power). Its
 electromigration check puts the worst wire or cut at 51.8% of its DC limit, on
-TopMetal1 (route_15). The limits are the technology LEF's, which hold for 105 C.
+TopMetal1 (route_17). The limits are the technology LEF's, which hold for 105 C.
 
 Clocks and board timing
 -----------------------
@@ -193,11 +199,12 @@ Pins                                                                   Requireme
 ``host_out_data[7:0]``, ``host_out_valid``, ``host_out_sop``, ``irq``  Valid at most 12 ns after the edge into 10 pF, with no change before the edge
 =====================================================================  ===============================================
 
-The sign-off timing of route_16 meets these figures at the host pads, with
-3.386 ns of setup slack at the host output pads at the slow corner and a worst
-hold slack of 0.079 ns over the whole chip. Inside the chip, route_16 misses
-setup by 0.073 ns on one path and the slew limit at two SRAM pins, both listed
-as open misses; route_15 met setup with 0.125 ns to spare.
+The sign-off timing of route_17, release 1.0, meets these figures at the host
+pads, with 3.381 ns of setup slack at the host output pads at the slow corner.
+Over the whole chip its worst setup slack is 0.063 ns at the slow corner and
+its worst hold slack 0.097 ns at the fast corner, in both modes, at a data
+pin of a history SRAM, so that figure rests on the -55 C SRAM view (Corners,
+below).
 
 ``rst_n`` asserts at once. You must hold it low for at least 200 ns with both
 clocks running, and its release needs no timing against either clock, because
@@ -212,7 +219,7 @@ Every flop is a scan flop. After placement the flops are stitched into four
 chains in the order of their places, so the length and order of each chain
 change from one build to the next. Each build lists its chains in
 ``$(RESULTS)/scan_chains.tsv`` with the chain, position, instance, cell and clock
-of every stage, and patterns must be made from that list. The chains of route_15
+of every stage, and patterns must be made from that list. The chains of route_17
 are:
 
 =====  ================================  =====  ===========================================================
@@ -221,7 +228,7 @@ Chain  Pins                              Flops  Clock
 0      ``scan_in[0]``, ``scan_out[0]``   1,539  ``core_clk``
 1      ``scan_in[1]``, ``scan_out[1]``   1,540  ``core_clk``
 2      ``scan_in[2]``, ``scan_out[2]``   1,539  ``core_clk``
-3      ``scan_in[3]``, ``scan_out[3]``   1,540  157 on ``core_clk``, a lockup latch, then 1,384 on ``host_clk``
+3      ``scan_in[3]``, ``scan_out[3]``   1,540  156 on ``core_clk``, a lockup latch, then 1,384 on ``host_clk``
 =====  ================================  =====  ===========================================================
 
 A bit on ``scan_in[n]`` reaches ``scan_out[n]`` as many rising edges later as
@@ -247,7 +254,7 @@ reaches every register at once and must stay high while you shift. The
 constraints of this mode time ``host_out_*`` and ``irq`` like ``scan_out``. The
 scan shift simulation (``tests/scan/run.sh``) follows this protocol with the host
 inputs held low and the analog pins left open, and it compares every chain
-against the chain list. It passed on the final netlist of route_15. The project
+against the chain list. It passed on the final netlist of route_17. The project
 times and simulates the shift only.
 
 AFE macro views
@@ -332,16 +339,16 @@ delay, so expect hold buffers on these 17 nets wherever the flop clock arrives
 later than the AFE clock pin.
 
 The AFE pin report (``scripts/afe_pin_report.tcl``) checks every AFE pin against
-these figures on the final layout. In route_15 all 94 checks passed at each
+these figures on the final layout. In route_17 all 94 checks passed at each
 corner, with these margins (ns):
 
 ===============  ================  ======================  ======================
 Corner           ``clk`` arrival,  Worst setup slack,      Worst hold slack,
                  AFE 0 and AFE 1   outputs and inputs      outputs and inputs
 ===============  ================  ======================  ======================
-slow_1p08V_125C  2.446, 2.463      2.965, 4.106            0.324, 0.732
-typ_1p20V_25C    1.585, 1.610      3.652, 4.770            0.174, 0.338
-fast_1p32V_m40C  1.101, 1.122      4.036, 5.145            0.101, 0.130
+slow_1p08V_125C  2.468, 2.508      2.967, 4.101            0.324, 0.712
+typ_1p20V_25C    1.604, 1.646      3.653, 4.767            0.174, 0.324
+fast_1p32V_m40C  1.115, 1.151      4.037, 5.142            0.102, 0.119
 ===============  ================  ======================  ======================
 
 Assumptions
@@ -350,8 +357,8 @@ Assumptions
 The figures above are the AFE's requirements, not a characterization. The AFE
 has no earliest output time yet, so the views assume 0 ns until the AFE design
 gives a figure. Every hold check on ``rx_sample`` and ``rx_strobe`` rests on that
-assumption, and the tightest has 0.101 ns of slack at the fast corner
-(route_15). A later earliest time only adds hold slack.
+assumption, and the tightest has 0.102 ns of slack at the fast corner
+(route_17). A later earliest time only adds hold slack.
 
 Corners
 -------
@@ -432,9 +439,9 @@ Where ``<corner>`` stands, there is one file for each of ``slow_1p08V_125C``,
 their verdict, so that ``make check-views`` and the sign-off can judge them. The
 timing model has no derate on its input checks and keeps only the latest path of
 each output, so its slack at the host ports can exceed that of the netlist.
-The missing derate grows with the clock latency: on route_15 the model read
-0.219 ns optimistic at the slow corner, 0.141 ns at typical and 0.096 ns at
-fast, at ``host_in_data[0]``. ``make check-views`` allows a difference of
+The missing derate grows with the clock latency: on route_17 the model read
+0.213 ns optimistic at the slow corner at ``host_in_data[0]``, and 0.136 ns at
+typical and 0.092 ns at fast at ``host_in_valid``. ``make check-views`` allows a difference of
 0.25 ns. Add that margin where you time the chip's ports with the model.
 
 The abstract LEF and the GDS place each analog signal port (``line*``,
@@ -445,8 +452,8 @@ is joined to that net through the pad cell, as for every other pad.
 To rebuild the views from a clean checkout, set ``PDK_ROOT`` and ``FLOW_HOME``
 and run ``make signoff``. It clears the flow's results, runs the flow from
 synthesis to the finished GDS, writes the views, and then runs the sign-off
-command and every project check, the view check included. In route_15 it took
-2 h 31 min on eight threads. The other targets are:
+command and every project check, the view check included. In route_17 it took
+1 h 46 min on eight threads. The other targets are:
 
 - ``make views`` runs whatever flow stages are missing and writes the views.
 - ``make views-only`` writes the views of a finished build without its flow

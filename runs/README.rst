@@ -283,3 +283,12 @@ threads).
      - 0 router violations; signoff ``drc`` passes
      - 1,248,909 (cells, from the clock report)
      - ``route_16.rst``
+   * - route_17
+     - clean ``make signoff`` of ``f546ae9``: slew, capacitance and setup sizing on the extracted wires before the reroute; SIGNOFF PASS, every project check passes; ``--release`` SIGNOFF PASS; release 1.0
+     - +0.063
+     - 0
+     - +0.097
+     - 0
+     - 0 router violations; signoff ``drc`` passes
+     - 1,248,647 (cells, from the clock report)
+     - ``route_17.rst``

@@ -8,44 +8,45 @@ sign-LMS. Residuals and configuration replies go back to the host on an 8-bit
 stream. The chip has 72 pads, runs its core at 133 MHz, and holds eight two-port
 256x32 coefficient banks, two 64x64 history SRAMs and the two AFE hard macros.
 
-<img src="runs/route_16_small.png" alt="Routed shdsl_ec_chip" width="360">
+<img src="runs/route_17_small.png" alt="Routed shdsl_ec_chip" width="360">
 
-The picture is the routed design (run `route_16`): pads all round, the two
+The picture is the routed design of release 1.0 (run `route_17`): pads all round, the two
 history SRAMs at the north, two columns of four coefficient banks facing across
 their lane channels, and the two AFEs on the south edge above their pads.
 
 ## Targets and results
 
-The figures are from run `route_16` (recorded in `runs/route_16.rst`): a clean
-`make signoff` from synthesis to the project's checks, on commit `8c11c12`, in
-a fresh checkout with an empty build folder. The commits after it add run
-records and documents only. `runs/signoff.csv` holds the figures that
-`route_16` recorded.
+The figures are from run `route_17` (recorded in `runs/route_17.rst`): a clean
+`make signoff` from synthesis to the project's checks, on commit `f546ae9`, in
+a fresh checkout with an empty build folder, which ended `SIGNOFF PASS` with
+every project check passing. `signoff run --release` on the same build ended
+`SIGNOFF PASS`. The commits after `f546ae9` add run records and documents
+only. `runs/signoff.csv` holds the figures that `route_17` recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol period (tick to ready) | at most 93 cycles | 91 cycles | bench `workload`, signoff `bench` |
 | Loop (last read to sign at every lane) | at most 10 cycles | 10 cycles | bench `workload`, signoff `bench` |
 | Residuals against the reference model | bit-exact | 2,000 ticks exact | bench `workload` |
-| Logic cells (estimate) | about 30,000 | 34,664 standard cells after synthesis (signoff `size` passes, ceiling 60,000) | `route_16` |
-| Core and die | 52% starting utilization, die at most 6,760,000 um2 | core 1899.4 x 1897.6 um, die 2600 x 2600 um (6,760,000 um2, signoff `goals` passes); 51.9% of the core at the floorplan, 55.3% after placement (window 47 to 60%), 67.2% after routing, macros included | `route_16` |
-| Routed setup slack, every corner and mode | at least 0 | -0.073 ns at slow, one endpoint (listed miss); +0.125 ns on `route_15` | `route_16` |
-| Routed hold slack, every corner and mode | at least 0 | +0.079 ns (functional and scan shift, fast), signoff `slack` | `route_16` |
-| Slew, capacitance and fanout limits | none over | two SRAM pins at 0.659 ns against 0.595 at slow (listed miss); fanout met | `route_16` |
-| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.746 slow, 1.823 typ, 1.282 fast | `route_16` |
-| Clock skew | at most 0.7 ns | core_clk 0.361 slow, 0.282 typ, 0.228 fast; host_clk 0.149, 0.113, 0.093 | `route_16` |
-| Clock-pin slew | at most 150 ps | 58.4 ps at typical (signoff `clocks` passes); 89, 58 and 40 ps at slow, typical and fast | `route_16` |
-| SRAM clock pins against their flops | at most 0.1 ns early | every pin within | `route_16` |
+| Logic cells (estimate) | about 30,000 | 34,664 standard cells after synthesis (signoff `size` passes, ceiling 60,000) | `route_17` |
+| Core and die | 52% starting utilization, die at most 6,760,000 um2 | core 1899.4 x 1897.6 um, die 2600 x 2600 um (6,760,000 um2, signoff `goals` passes); 51.9% of the core at the floorplan, 55.3% after placement (window 47 to 60%), 67.2% after routing, macros included | `route_17` |
+| Routed setup slack, every corner and mode | at least 0 | +0.063 ns at slow (lane 4 multiply), signoff `slack` | `route_17` |
+| Routed hold slack, every corner and mode | at least 0 | +0.097 ns at fast, functional and scan shift, signoff `slack`; the worst path ends at a history SRAM data pin, so it rests on the kit's fast SRAM view, characterized at -55 C | `route_17` |
+| Slew, capacitance and fanout limits | none over | none over at any corner or mode, signoff `electrical` | `route_17` |
+| Insertion delay, core_clk pad to every sink | at most 3.5 ns | 2.779 slow, 1.850 typ, 1.304 fast | `route_17` |
+| Clock skew | at most 0.7 ns | core_clk 0.401 slow, 0.314 typ, 0.253 fast; host_clk 0.141, 0.106, 0.086 | `route_17` |
+| Clock-pin slew | at most 150 ps | 57.6 ps at typical (signoff `clocks`); 88, 58 and 39 ps at slow, typical and fast | `route_17` |
+| SRAM clock pins against their flops | at most 0.1 ns early | every pin within | `route_17` |
 | Host input stream | 10 ns max, 2 ns min input delay | constrained, met | `constraints/func.sdc`, signoff `slack` |
-| Host output stream | valid 12 ns after host_clk into 10 pF | met, 3.386 ns to spare at slow | signoff `slack`, `route_16` |
-| AFE pins against their figures | every pin within | 94 of 94 at each corner | `route_16` |
-| Static IR drop | 3% per core rail | 1.08% VDD, 0.91% VSS (signoff `ir`, workload activity) | `route_16` |
-| Power | reported | 274.6 mW at typical on the workload run (signoff `power`); 147.0 mW of it is on the 18 analog pads, from their unconnected 15 pF `padres` pin at the tool's default activity (`route_15`) | `route_16` |
-| AFE supply electromigration | within DC limits | worst element 51.8% of its limit | `route_16` |
-| Metal density | 35% of the die, 25% in every 800 um window | signoff `drc` passes | `route_16` |
-| Signal routing layers | Metal1 to Metal5 | none above Metal5 outside the pads (`scripts/check_floorplan.py --routed`) | `route_16` |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants`, `route_16` |
-| Coverage | 90% of lines and branches | 99.75% and 99.46% | signoff `coverage`, `route_16` |
+| Host output stream | valid 12 ns after host_clk into 10 pF | met, 3.381 ns to spare at slow | signoff `slack`, `route_17` |
+| AFE pins against their figures | every pin within | 94 of 94 at each corner | `route_17` |
+| Static IR drop | 3% per core rail | 1.08% VDD, 0.91% VSS (signoff `ir`, workload activity) | `route_17` |
+| Power | reported | 274.6 mW at typical on the workload run (signoff `power`), of which 149.8 mW is charged to the pad cells, most of it to the 18 analog pads through their unconnected 15 pF `padres` pin at the tool's default activity | `route_17` |
+| AFE supply electromigration | within DC limits | worst element 51.8% of its limit | `route_17` |
+| Metal density | 35% of the die, 25% in every 800 um window | signoff `drc` passes | `route_17` |
+| Signal routing layers | Metal1 to Metal5 | none above Metal5 outside the pads (`scripts/check_floorplan.py --routed`) | `route_17` |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants`, `route_17` |
+| Coverage | 90% of lines and branches | 99.75% and 99.46% | signoff `coverage`, `route_17` |
 
 ## Running
 
@@ -76,9 +77,9 @@ simulations of the final netlist, the floorplan and scan-chain check of the
 placed database with the layer check of the routed one, the AFE supply
 electromigration check and the check of the views (`make check-views`). It
 fails when any of them fails; a floorplan check whose row is in
-`signoff/pending` is reported as open instead, in CI too. It took 2 h 27 min
-on eight threads, about an hour of it the sign-off command
-(`runs/route_16.rst`). `make signoff-checks` runs the sign-off command and the
+`signoff/pending` is reported as open instead, in CI too. It took 1 h 46 min
+on eight threads, most of the last hour the sign-off command
+(`runs/route_17.rst`). `make signoff-checks` runs the sign-off command and the
 checks alone on a finished build, so a build can be taken on from the stage
 that changed.
 
@@ -97,51 +98,43 @@ checks.
 
 ## Status
 
-Not signed off, and release 1.0 is not cut. Run `route_16`
-(`runs/route_16.rst`), a clean `make signoff` of commit `8c11c12`, ended
-`SIGNOFF FAIL` on two groups, with 27 passed, among them `clocks`, `gatesim`,
-`power`, `ir`, `drc`, `lvs` and `goals`; every project check passed on it.
-`signoff run --release` on the same build ended `SIGNOFF FAIL` on the same two
-groups and on `record`, since the figures that commit carries were
-`route_11`'s. No `tool:` row stands.
+Signed off, and release 1.0 is cut. Run `route_17` (`runs/route_17.rst`), a
+clean `make signoff` of commit `f546ae9`, ended `SIGNOFF PASS` with 29 groups
+passed, and every project check passed on it: the clock report, the AFE pin
+report at every corner, power and IR drop, four-state, scan shift, floorplan
+and routed layers, AFE supply electromigration and the view check.
+`signoff run --release` on the same build, from a fresh checkout of the same
+commit, ended `SIGNOFF PASS` with 30 groups passed, `record` among them.
+`signoff/pending` is empty, and no `tool:` row stands.
 
-Open (`signoff/pending`):
+Release 1.0 is commit `f546ae9` and the views that `make signoff` writes from
+it; `runs/route_17_manifest.tsv` lists each view of `route_17` with its size
+and checksum. The integration notes (`doc/integration.rst`) give its figures.
 
-- Slew at the read enables of bank 6 (`A_REN`, `A_MEN`): 0.659 ns at the slow
-  corner against the SRAM's 0.595 ns. One `sg13g2_buf_2` from placement drives
-  both over 430 um of wire, and the repair after routing, which works on the
-  global routes' estimate, did not resize it (`route_16`).
-- Setup at the slow corner: -0.073 ns on one endpoint, the history offset to
-  window bit 33, whose last gate drives 0.211 pF with a 1.95 ns slew; the
-  repair's estimate read +0.075 ns (`route_16`). The same commit's flow gave
-  +0.125 ns on `route_15`'s layout, before the fanout split changed the tree.
+The sizing on the extracted wires in `flow/eco.tcl` cleared the two misses of
+`route_16`: setup went from -0.073 to +0.063 ns, and the SRAM read-enable slew
+of bank 6 (0.659 ns against 0.595) is gone.
 
-Both are weak drivers on long routed nets that the estimate sees as shorter
-than the extraction does. The next change is a sizing pass on the extracted
-parasitics of the routed layout, before it is routed again.
+Known weaknesses, none of them a failing check:
 
-Also open:
-
-- The power figure of the sign-off counts 147.0 mW on the analog pads, from
-  their unconnected `padres` pin at the tool's default activity; the logic,
-  clock tree and macros draw the rest.
+- The power figure of the sign-off charges most of its 149.8 mW of pad power
+  to the analog pads, through their unconnected `padres` pin at the tool's
+  default activity; the logic, clock tree and macros draw the rest.
 - The Liberty model of the chip has no OCV derate on its input checks, so at
-  the host input ports it reads up to 0.22 ns optimistic at the slow corner
-  (`route_15`).
+  the host input ports it reads up to 0.213 ns optimistic at the slow corner
+  (`route_17`, within the view check's 0.25 ns allowance).
 - The abstract LEF and the GDS label each analog signal port on a Metal3
   square at the inner edge of its pad, where the AFE wiring meets it, not on
   its bond pad.
-
-Closed by `route_15` and `route_16`: the clock-pin slew (three pins over on
-`route_12`, worst 217.0 ps; now 58.4 ps), the fanout of the tree (16 loads on
-`route_15`), the scan shift hold that the repair did not see (`route_14`:
--0.022 ns), the slew of the scan input pads, the zero-delay scan shift
-simulation, and the power, IR-drop and final-netlist gatesim checks of the
-sign-off command, which run with a model of the analog pad as a bare pin.
+- The sign-off's DRC did not run the kit's extra rules, which it leaves out
+  above 10,000 cells; LVS and DRC take the AFE, SRAMs and pad cells as black
+  boxes.
+- One control mutant survives, the pass sequencer's write-back-done flag stuck
+  at 1, which no run can observe (`doc/verification.rst`).
 
 The RTL is frozen. The core is 1899.4 x 1897.6 um at (350.4, 351.5) um and
 the die 2600 x 2600 um; the placed design fills 55.3% of the core and the
-routed design 67.2%, macros included (run `route_16`).
+routed design 67.2%, macros included (run `route_17`).
 
 ## Documents
 
