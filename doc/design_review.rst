@@ -129,3 +129,21 @@ Second review
      - medium
      - The AFE Liberty has a 0 ns arc beside the 2.4 ns one, so hold is checked as if the outputs change at the clock pin.
      - AFE view check script, sign-off hold slack at every corner
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - With ``CONTROL.DC`` set the offset changes at every tick, about every 700 ns, and two ``REG_READ`` packets with their replies take longer. Pair 0's offset at 0x0006C004 reads ``DC0_HI`` 0x0006, steps by 2^14 to 0x00070004 and then reads ``DC0_LO`` 0x0004, so the host sees 0x00060004, a value that the offset never held. The equalizer device takes it as one 32-bit value.
+     - high
+     - Release 1.1 captures bits 15:0 in the register file when ``DCp_HI`` is read, and ``DCp_LO`` returns the captured bits (Interface, Reading a DC offset). It is built as an ECO on the release 1.0 layout.
+     - ``dc_read`` (run ``+test=idle,dc_read``), which fails on the release 1.0 RTL with torn reads. The ECO's sign-off in run route_18

@@ -413,26 +413,83 @@ Registers are 16 bits wide. Unlisted addresses read as 0 and ignore writes.
      - RO
      - 0x0000
      - Packets and bytes dropped by the packet checks
-   * - 0x10, 0x11
-     - ``DC0_HI``, ``DC0_LO``
+   * - 0x10
+     - ``DC0_HI``
      - RO
      - 0x0000
-     - DC offset of pair 0, bits 31:16 and 15:0
-   * - 0x12, 0x13
-     - ``DC1_HI``, ``DC1_LO``
+     - Bits 31:16 of the DC offset of pair 0. From release 1.1 the read also captures bits 15:0 of the same value
+   * - 0x11
+     - ``DC0_LO``
      - RO
      - 0x0000
-     - DC offset of pair 1
+     - Release 1.1: bits 15:0 captured by the last ``DC0_HI`` read. Release 1.0: bits 15:0 of the DC offset of pair 0
+   * - 0x12
+     - ``DC1_HI``
+     - RO
+     - 0x0000
+     - As ``DC0_HI``, for pair 1
+   * - 0x13
+     - ``DC1_LO``
+     - RO
+     - 0x0000
+     - As ``DC0_LO``, for pair 1
 
 Counters saturate at 0xFFFF and are cleared by a chip reset only. An event sets
-its ``IRQ_STATUS`` bit even when its counter is saturated. The two halves of a DC
-offset are read separately, and the offset can change between the two reads. ``irq`` is high
+its ``IRQ_STATUS`` bit even when its counter is saturated. ``irq`` is high
 while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and follows them
 through a synchronizer, so it changes two to three ``host_clk`` cycles later.
 
 Each event sets its ``IRQ_STATUS`` bit in the cycle in which it is counted. A
 write of 1 clears a bit. When a write of 1 and a new event meet in one cycle on
 the same bit, the bit stays set.
+
+Reading a DC offset
+-------------------
+
+A DC offset is 32 bits wide and is read in two ``REG_READ`` packets, ``_HI``
+first. With ``CONTROL.DC`` set the offset changes at every tick, about every
+700 ns, which is less than two read packets and their replies take on the
+streams. Release 1.1 therefore captures the low half when the high half is read:
+
+- A read of ``DC0_HI`` or ``DC1_HI`` returns bits 31:16 of that pair's offset
+  and, in the core cycle in which the reply takes them, stores bits 15:0 of the
+  same offset in a 16-bit register of that pair.
+- A read of ``DC0_LO`` or ``DC1_LO`` returns that pair's captured bits. An
+  ``_HI`` read followed by an ``_LO`` read of the same pair gives one value that
+  the offset held, however many ticks come between the two reads.
+- An ``_LO`` read with no ``_HI`` read of its pair before it returns the bits
+  captured last. Reads of other registers, of the other pair and of ``_LO``
+  itself leave the captured bits as they are.
+- The captured bits are 0 after a chip reset. A canceler reset leaves them as
+  they are, like the rest of the register file, so an ``_HI`` read made before
+  the command and an ``_LO`` read made after it still give one offset value.
+  The first ``_HI`` read after the command captures the cleared offset, 0.
+
+Release 1.0 returns bits 15:0 of the offset as they are in the cycle of the
+``_LO`` read. An ``_HI`` then ``_LO`` read there gives a value that the offset
+never held whenever a carry or borrow crosses bit 16 between the two reads.
+Everything else is the same in both releases: pins, packets, the other
+registers, the pass and its cycle counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Read
+     - Release 1.0
+     - Release 1.1
+   * - ``DCp_HI``
+     - Offset bits 31:16
+     - Offset bits 31:16, and bits 15:0 are captured
+   * - ``DCp_LO``
+     - Offset bits 15:0 in the cycle of this read
+     - Bits 15:0 captured by the last ``DCp_HI`` read
+   * - ``DCp_LO`` after a chip reset, before any ``DCp_HI`` read
+     - Offset bits 15:0
+     - 0
+   * - ``DCp_LO`` after a canceler reset, before any ``DCp_HI`` read
+     - 0 (the cleared offset)
+     - Bits captured before the canceler reset
 
 Resets
 ------
