@@ -161,13 +161,22 @@ eco-synth: eco-src platform
 
 # The ECO runs on a copy of release 1.0's final database and scan chain list.
 # The floorplan check reads release 1.0's placement, which the ECO keeps.
+# A round that leaves a pin over the antenna rule starts again with a diode
+# there, up to three rounds. Where the incremental route still fails, the ECO
+# runs again in a session of its own and routes every net along its global
+# routes.
 eco-dc-read: eco-synth
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
 	cp $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/6_0_release_scan_chains.tsv
 	cp $(RESULTS)/3_place.odb $(RESULTS)/sealring.gds $(ECO_RESULTS)/
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dc_read/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_dc_read
+	rm -f $(ECO_RESULTS)/eco_dc_read_antenna_pins.txt
+	for round in 1 2 3; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dc_read/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_dc_read_$$round && exit 0; \
+		test -s $(ECO_RESULTS)/eco_dc_read_antenna_pins.txt || break; \
+	done; \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dc_read/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_dc_read_full ECO_ROUTE_FULL=1
 	$(ECO_ORFS) do-6_report do-gds GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
 	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd seal=$(ECO_RESULTS)/sealring.gds \
 		-rd output=$(ECO_RESULTS)/6_final.gds -rd afe_lef=$(AFE_VIEWS)/afe_line.lef

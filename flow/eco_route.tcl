@@ -356,35 +356,6 @@ proc eco_route_nets {nets args} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt]
   set lines [route_log_lines $log]
 
-  # Repair antennas on the global routes, as the flow does
-  # A diode can land on a net whose wire is locked, which the router could
-  # not join to it. Each such net loses its wire and joins the changed nets.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  repair_antennas -iterations 5 -ratio_margin 20
-  check_placement -verbose
-  set antenna_nets 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set changed [$net getName] $net
-      dict unset kept [$net getName]
-      incr antenna_nets
-    }
-  }
-  puts "ECO route: [expr {[llength [$block getInsts]] - [dict size $before]}] diodes added, $antenna_nets more nets routed again for them"
-
   # Route the changed nets in detail, or every net with -full
   # A failed incremental route is not followed by a full one in the same
   # session, because the router keeps the locked wires that it has read.
@@ -408,11 +379,29 @@ proc eco_route_nets {nets args} {
   }
 
   # Check antennas after the detailed route
-  # A diode added after the detailed route was left unjoined on a net that
-  # the router had already read in this session (ODB-0232), so a miss here
-  # stops the stage.
-  if {[check_antennas]} {
-    error "ECO route: antenna violations after the detailed route"
+  # The repair is not run here. A diode added after the detailed route was
+  # left unjoined on a net that the router had already read in this session
+  # (ODB-0232), and diodes added on the global routes took the last access
+  # point of a locked neighbour's pin (DRT-1231). The caller places diodes
+  # on its long nets, and a miss here stops the stage.
+  if {!$full && [check_antennas]} {
+    tee -variable report {check_antennas -verbose}
+    set pins {}
+    foreach line [split $report \n] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        set current $pin
+      } elseif {[string match "*VIOLATED*" $line] && [lsearch -exact $pins $current] < 0} {
+        lappend pins $current
+      }
+    }
+    set ::eco_antenna_pins $pins
+    error "ECO route: antenna violations after the detailed route at [join $pins " "]"
+  }
+  for {set round 0} {$full && $round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    check_placement -verbose
+    tee -variable log [list detailed_route {*}$route_args]
+    lappend lines {*}[route_log_lines $log]
   }
 
   # Make the locked wires ordinary routed wires again

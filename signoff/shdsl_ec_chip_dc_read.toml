@@ -60,13 +60,14 @@ except = [
 reason = "release 1.1 adds 32 registers that capture the low half of each DC offset; they hang on four new leaf buffers of the core_clk tree"
 
 # The ECO's own bounds
-# The plan adds 86 cells: 32 capture registers and their hold multiplexers,
+# The plan adds 146 cells: 32 capture registers and their hold multiplexers,
 # five decode gates, four each of clock leaf, reset, scan enable and select
-# buffers, and one buffer that frees a load on a full address net. Twice
-# that allows for repair buffers. No cell of release 1.0 moves.
+# buffers, one buffer that frees a load on a full address net, and 60 diodes,
+# one at each input of a new cell on a net longer than 150 um. The bound is
+# twice the plan. No cell of release 1.0 moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 172
+max = 292
 
 [[goal]]
 figure = "cells_moved"

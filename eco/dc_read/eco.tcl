@@ -518,6 +518,61 @@ foreach inst $new_cells {
 }
 puts [format "ECO: %d cells placed, largest distance from target %.1f um" [llength $new_cells] [expr {$displacement / 1000.0}]]
 
+# Diodes at the inputs of new cells on long nets
+# The incremental route runs no antenna repair (flow/eco_route.tcl), so each
+# input of a new cell on a net that spans more than 150 um gets a diode
+# beside it. Clock nets get none.
+set diodes {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match "clknet_*" [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [iterm_point $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < 150000} {
+      continue
+    }
+    set diode [add_cell sg13g2_antennanp "eco_dc_read_diode_[llength $diodes]" [iterm_point $iterm]]
+    [$diode findITerm A] connect $net
+    lassign [iterm_point $iterm] x y
+    $diode setLocation [expr {$x / $site_width * $site_width}] $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+  }
+}
+
+# Diodes at the pins where an earlier round of this ECO broke an antenna rule
+# The detailed router cannot join a diode added after it has run in a
+# session, so the ECO starts again with the diode in place.
+set antenna_file $::env(RESULTS_DIR)/eco_dc_read_antenna_pins.txt
+set antenna_pins {}
+if {[file exists $antenna_file]} {
+  set handle [open $antenna_file]
+  set antenna_pins [lsort -unique [split [string trim [read $handle]]]]
+  close $handle
+}
+foreach pin $antenna_pins {
+  set slash [string last / $pin]
+  set iterm [[find_inst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+  set diode [add_cell sg13g2_antennanp "eco_dc_read_diode_[llength $diodes]" [iterm_point $iterm]]
+  connect $diode A [$iterm getNet]
+  lassign [iterm_point $iterm] x y
+  $diode setLocation [expr {$x / $site_width * $site_width}] $y
+  $diode setPlacementStatus PLACED
+  lappend diodes $diode
+}
+detailed_placement
+check_placement -verbose
+puts "ECO: [llength $diodes] diodes placed, [llength $antenna_pins] of them at pins that an earlier round left over the antenna rule"
+
 # Route the nets whose pins changed, before the fillers go back
 # The cells of release 1.0 stay locked, so that the antenna repair's diodes
 # go only into free sites.
@@ -570,7 +625,19 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $crossing] more nets have wires across the new cells"
 source [file join $flow_dir eco_route.tcl]
-eco_route_nets [concat $touched $crossing]
+# A full route of every net, in a session of its own, is the fallback
+if {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL)} {
+  puts "ECO: every net is routed again"
+  eco_route_nets [concat $touched $crossing] -full
+} elseif {[catch {eco_route_nets [concat $touched $crossing]} message]} {
+  # Keep the pins that broke the antenna rule for the next round
+  if {[info exists ::eco_antenna_pins]} {
+    set handle [open $antenna_file a]
+    puts $handle [join $::eco_antenna_pins \n]
+    close $handle
+  }
+  error $message
+}
 
 # Put back the fillers that no new cell covers, and fill the gaps left
 # The antenna repair may have added diodes beside the new cells
