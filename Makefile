@@ -162,7 +162,7 @@ eco-synth: eco-src platform
 # The ECO runs on a copy of release 1.0's final database and scan chain list.
 # The floorplan check reads release 1.0's placement, which the ECO keeps.
 # A round that leaves a pin over the antenna rule starts again with a diode
-# there, up to three rounds. Where the incremental route still fails, the ECO
+# there, up to five rounds. Where the incremental route still fails, the ECO
 # runs again in a session of its own and routes every net along its global
 # routes.
 eco-dc-read: eco-synth
@@ -172,7 +172,7 @@ eco-dc-read: eco-synth
 	cp $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/6_0_release_scan_chains.tsv
 	cp $(RESULTS)/3_place.odb $(RESULTS)/sealring.gds $(ECO_RESULTS)/
 	rm -f $(ECO_RESULTS)/eco_dc_read_antenna_pins.txt
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5; do \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dc_read/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_dc_read_$$round && exit 0; \
 		test -s $(ECO_RESULTS)/eco_dc_read_antenna_pins.txt || break; \
 	done; \

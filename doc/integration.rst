@@ -473,3 +473,41 @@ the plain netlist leaves out the antenna cells, whose nets the SPEF holds.
 
 ``NUM_CORES`` sets the threads (4 unless set), and ``RUN`` names the run in the
 manifest, the build folder's name unless set.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two register behaviours and nothing else. A read of
+``DC0_HI`` or ``DC1_HI`` also captures bits 15:0 of the same offset, and a read
+of ``DC0_LO`` or ``DC1_LO`` returns the captured bits, so that the two reads give
+one offset value (Interface, Reading a DC offset). Pins, pads, packets, the other
+registers, the timing at the ports and the AFE interface are those of release
+1.0.
+
+Release 1.1 is built as an ECO on release 1.0's routed database, and every cell
+of release 1.0 keeps its place. ``make signoff`` rebuilds release 1.0 and signs
+it off, and beside that sign-off it runs the ECO and signs off its result. The
+ECO's views go to ``$(ECO_RESULTS)/views``, where ``$(ECO_RESULTS)`` is
+``build/flow/eco_dc_read/flow/results/ihp-sg13g2/shdsl_ec_chip/base``, with the
+same files and the same meaning as release 1.0's. The RTL change and its
+testbench stand as patches in ``eco/dc_read``, which ``make eco-src`` applies to
+a copy of the sources in ``build/flow/eco_dc_read/src``.
+
+The ECO adds these cells in free sites beside the read multiplexer of the
+offsets, the fillers there making room:
+
+================================  =====  ===========================================================
+Cells                             Count  Use
+================================  =====  ===========================================================
+``sg13g2_sdfrbpq_1``              32     Capture registers ``u_core.u_reg_file.dc0_low`` and ``dc1_low``
+``sg13g2_mux2_1``                 32     Hold or load of each capture register
+Decode gates                      5      Read of ``DC0_HI`` or ``DC1_HI``
+``sg13g2_buf_16``                 4      Clock leaves of ``core_clk``, eight registers each
+``sg13g2_buf_2``                  12     Reset, scan enable and select of each eight registers
+``sg13g2_buf_1``                  1      Frees a load on a full address net
+``sg13g2_antennanp``              62     Diodes at the inputs on long nets
+================================  =====  ===========================================================
+
+The 32 capture registers join scan chain 1 between two registers of the DC
+offset, so chain 1 is 32 flops longer in release 1.1. Its chain list is
+``$(ECO_RESULTS)/scan_chains.tsv``.
