@@ -742,6 +742,13 @@ puts $report "added\t[join [lmap inst $added_cells {$inst getName}] " "]"
 puts $report "fillers_removed\t[join $removed_fillers " "]"
 close $report
 
+# Keep the database for the final report and the GDS
+# It is written before the extraction below, which orders every wire into
+# paths from pin to pin and drops the router's patches (Metal2 to Metal4
+# minimum area) from the database in memory.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_release.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Time the result on its own extraction, as the sign-off does
 set tech [ord::get_db_tech]
 set spef_dir $::env(RESULTS_DIR)/eco_spef
@@ -758,7 +765,4 @@ report_checks -path_delay min -to $capture -format full_clock_expanded
 report_checks -path_delay max -from $capture -format full_clock_expanded
 report_checks -path_delay min -from $capture -format full_clock_expanded
 
-# Keep the database for the final report and the GDS
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_release.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "ECO: done in [expr {[clock seconds] - $start_time}] s"
