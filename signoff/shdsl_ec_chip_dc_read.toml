@@ -60,14 +60,14 @@ except = [
 reason = "release 1.1 adds 32 registers that capture the low half of each DC offset; they hang on four new leaf buffers of the core_clk tree"
 
 # The ECO's own bounds
-# The plan adds 146 cells: 32 capture registers and their hold multiplexers,
-# five decode gates, four each of clock leaf, reset, scan enable and select
-# buffers, one buffer that frees a load on a full address net, and 60 diodes,
-# one at each input of a new cell on a net longer than 150 um. The bound is
-# twice the plan. No cell of release 1.0 moves or goes.
+# The plan adds 86 logic cells: 32 capture registers and their hold
+# multiplexers, five decode gates, four each of clock leaf, reset, scan enable
+# and select buffers, and one buffer that frees a load on a full address net.
+# Its diodes (63 on route_17's layout) are not cells of the figure. The bound
+# is twice the plan. No cell of release 1.0 moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 292
+max = 172
 
 [[goal]]
 figure = "cells_moved"
@@ -203,3 +203,10 @@ scheme = "qualified"
 from = ["u_core.u_host_tx.u_out_fifo.storage", "u_core.u_host_rx.u_in_fifo.storage"]
 to = ["u_core.u_host_tx.u_out_fifo.rd_data", "u_core.u_host_rx.u_in_fifo.rd_data"]
 reason = "FIFO words are written a write cycle before their pointer crosses, and are read only when the synchronized pointer shows them"
+
+# Only the nets whose pins change and the nets whose wires cross a new cell
+# are routed again: 472 on route_17's layout, 411 of them nets of release 1.0.
+# The bound is the ECO's own count, so that no other wire may change.
+[[goal]]
+figure = "nets_rerouted"
+max = 472
