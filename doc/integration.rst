@@ -7,10 +7,12 @@ pads, 18 on each side, inside the kit's seal ring. Every pad carries a
 pads, and the line, reference, sample clock and supply pins of the two AFE hard
 macros come straight out to analog pads on the south side.
 
-These notes describe release 1.0: the views that ``make signoff`` writes from
+These notes describe release 1.0, the views that ``make signoff`` writes from
 commit ``f546ae9``, signed off in run route_17 (``SIGNOFF PASS`` from the
 sign-off command, with and without ``--release``, and every project check
-passing). Figures marked route_17 are from that run.
+passing), and release 1.1, which changes two register behaviours (section
+Release 1.1). Figures marked route_17 are from that run. Run route_18 rebuilt
+release 1.0 with the same layout and figures, and built release 1.1.
 
 Pad ring
 --------
@@ -474,6 +476,28 @@ the plain netlist leaves out the antenna cells, whose nets the SPEF holds.
 ``NUM_CORES`` sets the threads (4 unless set), and ``RUN`` names the run in the
 manifest, the build folder's name unless set.
 
+Two clean builds of one commit give the same layout, but not every view
+repeats byte for byte. The release 1.0 views of route_17 and route_18, two
+clean builds of the same flow eight hours apart on eight threads, were compared
+file by file:
+
+- The netlists, the netlist with supply ports, the LEF, both SDC files and the
+  AFE views are equal byte for byte, and so are the two databases in size.
+- The GDS files differ only in the modification and access dates that every
+  library and structure record carries (412 records). With those dates set to
+  zero the two files are equal.
+- Each SPEF differs only in its ``*DATE`` line.
+- Each Liberty file lists the two setup checks of ``rst_n``, against
+  ``core_clk`` and against ``host_clk``, in the other order, with the same
+  values. The model writer's order of arcs from one pin is not fixed.
+- The AFE pin reports name the database, constraints and parasitics that they
+  read by their full paths, which hold the build folder.
+- The manifests name their run and commit.
+
+So checksums in a manifest identify one build. To compare two builds, compare
+the GDS without its dates, the SPEF without its date line, and the Liberty
+files arc by arc.
+
 Release 1.1
 -----------
 
@@ -509,5 +533,25 @@ Decode gates                      5      Read of ``DC0_HI`` or ``DC1_HI``
 ================================  =====  ===========================================================
 
 The 32 capture registers join scan chain 1 between two registers of the DC
-offset, so chain 1 is 32 flops longer in release 1.1. Its chain list is
-``$(ECO_RESULTS)/scan_chains.tsv``.
+offset, so chain 1 has 1,572 flops in release 1.1. Its chain list is
+``$(ECO_RESULTS)/scan_chains.tsv``. The ECO routed 472 nets again: those whose
+pins changed, and those whose release 1.0 wires crossed a new cell. One of
+them is a trunk net of the ``core_clk`` tree, so release 1.1's clock figures
+differ from release 1.0's, within the same limits.
+
+The figures of release 1.1, from route_18, beside release 1.0's:
+
+=====================================================  ========================  ========================
+Figure                                                 Release 1.0               Release 1.1
+=====================================================  ========================  ========================
+Setup slack, slow corner                               +0.063 ns                 +0.063 ns
+Hold slack, fast corner                                +0.097 ns                 +0.097 ns
+``core_clk`` insertion, slow / typ / fast              2.779 / 1.850 / 1.304 ns  2.727 / 1.806 / 1.271 ns
+``core_clk`` skew, slow / typ / fast                   0.401 / 0.314 / 0.253 ns  0.348 / 0.271 / 0.220 ns
+Power on the workload run, typical corner              274.6 mW                  274.9 mW
+Static IR drop, ``VDD``                                1.08%                     1.08%
+Scan flops                                             6,158                     6,190
+=====================================================  ========================  ========================
+
+The AFE pin margins of release 1.1 are in ``$(ECO_RESULTS)/views/afe``. Every
+AFE pin is within its figures at every corner in both releases.

@@ -88,6 +88,56 @@ One control mutant survives: the write-back-done flag of the pass sequencer stuc
 at 1. Pair 1's sign always reaches the lanes six cycles after the last
 write-back, so the flag never decides when the pass ends, and no run can see it.
 
+Release 1.1
+~~~~~~~~~~~
+
+The release 1.1 bench is this bench with ``eco/dc_read/tb.patch``, run on the
+patched copy of the sources (``make eco-function``). It adds the ``dc_read``
+run, written from the interface document's section Reading a DC offset. The
+sign-off allows twelve bench runs, so ``dc_read`` follows ``idle`` in one
+simulation (``+test=idle,dc_read``). Both offsets walk across bit 16 in both
+directions, and every pair of ``_HI`` and ``_LO`` reads must give an offset
+that the model held at the ``_HI`` read. Steps of 2^0 to 2^12 make every
+captured bit read as 0 and as 1, an ``_LO`` read alone must return the last
+capture, and both halves are read in the first host cycle after a chip reset
+and after a canceler reset.
+
+On the release 1.0 RTL the run fails on torn reads, for example::
+
+   FAIL 250933.300 ns: back to back, 24 cycles after a tick: DC0_HI 0x0006 and DC0_LO 0x0004 give 0x00060004, not an offset held at the DC0_HI read (0x0006c004 0x00070004, passes 31 to 32)
+
+The sign-off's function checks on the patched copy gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check (signoff 1.6d, ``make eco-function``)
+     - Bar
+     - Result
+   * - Bench runs passing
+     - all 12
+     - 12 of 12
+   * - ``bench_symbol_cycles``, ``bench_max_loop_cycles``
+     - 93, 10
+     - 91, 10
+   * - Mutants caught, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20 (the same survivor as above)
+   * - Line and branch coverage
+     - 90%
+     - 99.75% and 99.47%
+
+The sign-off's mutants are drawn over the whole design, so few fall in the new
+logic. The capture logic was therefore also mutated by hand, each mutant built
+and run with ``+test=idle,dc_read``: every bit of both capture registers stuck
+at 0 and at 1 (64 mutants), the capture on every cycle rather than on a read,
+each pair's capture on another address, a reset value of 1, and ``DC1_LO``
+returning pair 0's capture. All 69 fail the run. A first version of the run let
+bit 0 stuck at 0 survive, because the offsets moved in steps of 2^13 and 2^14
+only, and the steps of 2^0 to 2^12 were added for it. These hand mutants are a
+record of the run's strength and are not part of ``make ci``.
+
 Resets
 ~~~~~~
 

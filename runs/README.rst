@@ -292,3 +292,12 @@ threads).
      - 0 router violations; signoff ``drc`` passes
      - 1,248,647 (cells, from the clock report)
      - ``route_17.rst``
+   * - route_18
+     - clean ``make signoff`` (files of ``e69a73e``): release 1.0 rebuilt, the same layout as route_17, SIGNOFF PASS and ``--release`` SIGNOFF PASS; release 1.1 as an ECO on it (86 cells, 63 diodes, 472 nets routed again, no cell moved), SIGNOFF PASS; every project check passes on both
+     - +0.063 (both)
+     - 0
+     - +0.097 (both)
+     - 0
+     - 0 router violations; signoff ``drc`` passes on both
+     - 899,151 (release 1.1, signoff ``cell_area_um2``)
+     - ``route_18.rst``

@@ -48,6 +48,31 @@ only. `runs/signoff.csv` holds the figures that `route_17` recorded.
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants`, `route_17` |
 | Coverage | 90% of lines and branches | 99.75% and 99.46% | signoff `coverage`, `route_17` |
 
+### Release 1.1
+
+Release 1.1 changes two register behaviours: a read of `DC0_HI` or `DC1_HI`
+also captures the offset's low half, and `DC0_LO` or `DC1_LO` returns it, so
+that a 32-bit offset reads as one value (`doc/interface.rst`, Reading a DC
+offset). It is built as an ECO on release 1.0's routed database
+(`eco/dc_read`): 86 cells and 63 diodes go into free sites, no cell of release
+1.0 moves, and only the 472 nets whose pins changed or whose wires crossed a new
+cell are routed again. The figures are from run `route_18` (`runs/route_18.rst`),
+whose sign-off of the ECO ended `SIGNOFF PASS` with every project check passing.
+
+| Target | Specification | Release 1.1 | Run |
+|---|---|---|---|
+| Torn DC offset reads | none | `dc_read` passes (it fails on release 1.0) | bench `idle,dc_read`, signoff `bench` |
+| Symbol period and loop | 93 and 10 cycles | 91 and 10 cycles | signoff `bench` |
+| Routed setup and hold slack | at least 0 | +0.063 ns at slow, +0.097 ns at fast | `route_18` |
+| Insertion delay, core_clk | at most 3.5 ns | 2.727 slow, 1.806 typ, 1.271 fast | `route_18` |
+| Clock skew, core_clk | at most 0.7 ns | 0.348 slow, 0.271 typ, 0.220 fast | `route_18` |
+| Slew, capacitance, fanout | none over | none over, signoff `electrical` | `route_18` |
+| AFE pins | every pin within | every pin within at each corner | `route_18` |
+| Static IR drop | 3% per core rail | 1.08% (signoff `ir`) | `route_18` |
+| Cells added, moved, removed | ECO bounds: 172, 0, 0 | 86, 0, 0 (signoff `frozen`, `goals`) | `route_18` |
+| Nets rerouted | ECO bound: 472 | 411 of release 1.0's nets | `route_18` |
+| Mutants and coverage | 26 of 30, 14 of 20, 90% | 30 of 30, 19 of 20, 99.75% and 99.47% | signoff on the patched copy |
+
 ## Running
 
 The tools are the installed IHP SG13G2 kit, OpenROAD-flow-scripts, Yosys,
@@ -66,6 +91,9 @@ the flow through placement, the floorplan and scan-chain check, the scan shift
 simulation of the placed netlist, the AFE supply electromigration check and
 `signoff run --early` on the placed database.
 
+`make ci` also runs the release 1.1 copy's `lock`, `design`, `bench`,
+`mutants` and `coverage` (`make eco-function`).
+
 `make signoff` rebuilds everything from a clean build folder: synthesis, the
 flow to a routed database, the repair after routing (`make eco`: the
 functional repair, then the scan shift hold repair and the detailed route),
@@ -77,9 +105,12 @@ simulations of the final netlist, the floorplan and scan-chain check of the
 placed database with the layer check of the routed one, the AFE supply
 electromigration check and the check of the views (`make check-views`). It
 fails when any of them fails; a floorplan check whose row is in
-`signoff/pending` is reported as open instead, in CI too. It took 1 h 46 min
-on eight threads, most of the last hour the sign-off command
-(`runs/route_17.rst`). `make signoff-checks` runs the sign-off command and the
+`signoff/pending` is reported as open instead, in CI too. Beside release
+1.0's sign-off it builds release 1.1 (`make eco-dc-read`: the patched copy's
+synthesis, the ECO script, the final report, GDS and fill), writes its views
+and runs the same sign-off and checks on it with
+`signoff/shdsl_ec_chip_dc_read.toml`. In `route_18` the whole took 2 h 29 min
+on eight threads (`runs/route_18.rst`). `make signoff-checks` runs the sign-off command and the
 checks alone on a finished build, so a build can be taken on from the stage
 that changed.
 
@@ -98,18 +129,28 @@ checks.
 
 ## Status
 
-Signed off, and release 1.0 is cut. Run `route_17` (`runs/route_17.rst`), a
-clean `make signoff` of commit `f546ae9`, ended `SIGNOFF PASS` with 29 groups
-passed, and every project check passed on it: the clock report, the AFE pin
-report at every corner, power and IR drop, four-state, scan shift, floorplan
-and routed layers, AFE supply electromigration and the view check.
-`signoff run --release` on the same build, from a fresh checkout of the same
-commit, ended `SIGNOFF PASS` with 30 groups passed, `record` among them.
+Release 1.0 and release 1.1 are both signed off.
+
+| Release | Commit | Run | Sign-off | `--release` | Views |
+|---|---|---|---|---|---|
+| 1.0 | `f546ae9` (tag `v1.0`) | `route_17`, rebuilt unchanged in `route_18` | `SIGNOFF PASS`, every project check passes | `SIGNOFF PASS` (route_17 and route_18) | `runs/route_17_manifest.tsv` |
+| 1.1 | RELEASE11_COMMIT | `route_18` | `SIGNOFF PASS` with `signoff/shdsl_ec_chip_dc_read.toml`, every project check passes | RELEASE11_VERDICT | `runs/route_18_dc_read_manifest.tsv` |
+
+Run `route_17` (`runs/route_17.rst`), a clean `make signoff` of commit
+`f546ae9`, ended `SIGNOFF PASS` with 29 groups passed, and every project check
+passed on it: the clock report, the AFE pin report at every corner, power and
+IR drop, four-state, scan shift, floorplan and routed layers, AFE supply
+electromigration and the view check. `signoff run --release` on the same build
+ended `SIGNOFF PASS` with 30 groups passed, `record` among them.
 `signoff/pending` is empty, and no `tool:` row stands.
 
-Release 1.0 is commit `f546ae9` and the views that `make signoff` writes from
-it; `runs/route_17_manifest.tsv` lists each view of `route_17` with its size
-and checksum. The integration notes (`doc/integration.rst`) give its figures.
+Run `route_18` rebuilt release 1.0 from a clean checkout with the same layout
+(equal netlists, LEF and SDC; GDS equal but for its dates) and the same
+sign-off figures, then built release 1.1 as an ECO on it and signed it off. The
+run was not started from one commit: the checkout moved from `3c5cce2` to
+`e69a73e` while release 1.0's flow ran, before the ECO stage read the files
+that changed, so every file it read is that of `e69a73e`
+(`runs/route_18.rst`).
 
 The sizing on the extracted wires in `flow/eco.tcl` cleared the two misses of
 `route_16`: setup went from -0.073 to +0.063 ns, and the SRAM read-enable slew
@@ -131,6 +172,18 @@ Known weaknesses, none of them a failing check:
   boxes.
 - One control mutant survives, the pass sequencer's write-back-done flag stuck
   at 1, which no run can observe (`doc/verification.rst`).
+- The release 1.1 ECO routes no antenna repair of its own: it places diodes at
+  the inputs of its new cells on long nets, and a pin left over the antenna
+  rule starts the whole ECO again with a diode there. `route_18` needed three
+  rounds (20 min); after five the ECO falls back to routing every net.
+- The ECO routed again one trunk net of the `core_clk` tree whose wire crossed
+  the new cells, so release 1.1's insertion and skew differ from release
+  1.0's (both within their limits).
+- The hand mutants of the capture logic (69, all caught) ran outside `make ci`.
+- The comments of `flow/eco.tcl` and `flow/eco_shift.tcl`, release 1.0's
+  repair scripts, say that the detailed router cannot read back its own wires.
+  It can; the misreading came from an extraction earlier in the same session
+  (`runs/route_18.rst`). The scripts are kept as release 1.0 built them.
 
 The RTL is frozen. The core is 1899.4 x 1897.6 um at (350.4, 351.5) um and
 the die 2600 x 2600 um; the placed design fills 55.3% of the core and the
