@@ -508,6 +508,10 @@ one offset value (Interface, Reading a DC offset). Pins, pads, packets, the othe
 registers, the timing at the ports and the AFE interface are those of release
 1.0.
 
+Release 1.1 is commit ``e69a73e`` with the views that ``make signoff`` writes
+for the ECO from it, signed off in run route_18 (``SIGNOFF PASS`` with and
+without ``--release``, and every project check passing).
+
 Release 1.1 is built as an ECO on release 1.0's routed database, and every cell
 of release 1.0 keeps its place. ``make signoff`` rebuilds release 1.0 and signs
 it off, and beside that sign-off it runs the ECO and signs off its result. The

@@ -168,7 +168,10 @@ on four new leaf buffers on two branch nets of the south region.
 
 ``signoff run --release`` on the ECO's build, from a fresh checkout of
 ``b4080cd`` (``e69a73e`` with these figures in ``runs/signoff.csv``):
-RELEASE_RESULT
+``SIGNOFF PASS shdsl_ec_chip_dc_read: 31 passed; not applicable: rebuilt,
+levels, faults``, with ``record`` comparing 17 figures. Release 1.1 is
+``e69a73e`` with the views of this build, listed in
+``route_18_dc_read_manifest.tsv``.
 
 Files: ``route_18_dc_read_manifest.tsv`` (the release 1.1 views with size and
 checksum), the release 1.1 clock reports, AFE pin reports and power report

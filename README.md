@@ -134,7 +134,7 @@ Release 1.0 and release 1.1 are both signed off.
 | Release | Commit | Run | Sign-off | `--release` | Views |
 |---|---|---|---|---|---|
 | 1.0 | `f546ae9` (tag `v1.0`) | `route_17`, rebuilt unchanged in `route_18` | `SIGNOFF PASS`, every project check passes | `SIGNOFF PASS` (route_17 and route_18) | `runs/route_17_manifest.tsv` |
-| 1.1 | RELEASE11_COMMIT | `route_18` | `SIGNOFF PASS` with `signoff/shdsl_ec_chip_dc_read.toml`, every project check passes | RELEASE11_VERDICT | `runs/route_18_dc_read_manifest.tsv` |
+| 1.1 | `e69a73e` (tag `v1.1`) with the ECO's views | `route_18` | `SIGNOFF PASS` with `signoff/shdsl_ec_chip_dc_read.toml`, every project check passes | `SIGNOFF PASS`, 31 groups with `record` (route_18) | `runs/route_18_dc_read_manifest.tsv` |
 
 Run `route_17` (`runs/route_17.rst`), a clean `make signoff` of commit
 `f546ae9`, ended `SIGNOFF PASS` with 29 groups passed, and every project check
