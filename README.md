@@ -16,12 +16,14 @@ their lane channels, and the two AFEs on the south edge above their pads.
 
 ## Targets and results
 
-The figures are from run `route_17` (recorded in `runs/route_17.rst`): a clean
-`make signoff` from synthesis to the project's checks, on commit `f546ae9`, in
-a fresh checkout with an empty build folder, which ended `SIGNOFF PASS` with
-every project check passing. `signoff run --release` on the same build ended
-`SIGNOFF PASS`. The commits after `f546ae9` add run records and documents
-only. `runs/signoff.csv` holds the figures that `route_17` recorded.
+The table gives release 1.0. Its figures are from run `route_17` (recorded in
+`runs/route_17.rst`): a clean `make signoff` from synthesis to the project's
+checks, on commit `f546ae9`, in a fresh checkout with an empty build folder,
+which ended `SIGNOFF PASS` with every project check passing. `signoff run
+--release` on the same build ended `SIGNOFF PASS`. Later commits leave release
+1.0's RTL, constraints and flow as they are and add release 1.1 beside it; run
+`route_18` rebuilt release 1.0 from them with the same layout and figures.
+`runs/signoff.csv` holds the figures of both releases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
