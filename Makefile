@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) AFE_VIEWS=$(abspath $(AFE_VIEWS)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-function eco-src eco-synth eco-dc-read eco-dc-read-views eco-dc-read-signoff synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views views-only check-views signoff signoff-checks platform
+.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views views-only check-views signoff signoff-checks platform
 
 platform: $(PLATFORM_COPY)/setRC.tcl
 
@@ -135,62 +135,6 @@ views-only:
 check-views:
 	python3 tests/views/check_views.py --views $(VIEWS)
 
-# Release 1.1: the DC offset read change, built as an ECO on release 1.0
-# The patches in eco/dc_read apply to a copy of the sources under the ECO's
-# build folder, whose design.json names the copied files from the project's
-# root. The copy is synthesized on its own, for the equivalence check, and the
-# ECO script edits a copy of release 1.0's routed database.
-ECO_BUILD = $(FLOW_BUILD)/eco_dc_read
-ECO_SRC = $(ECO_BUILD)/src
-ECO_FLOW = $(ECO_BUILD)/flow
-ECO_RESULTS = $(abspath $(ECO_FLOW))/results/ihp-sg13g2/shdsl_ec_chip/base
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_FLOW)) PLATFORM_DIR=$(PLATFORM_COPY) \
-	DESIGN_JSON=$(abspath $(ECO_SRC))/design.json AFE_VIEWS=$(abspath $(AFE_VIEWS)) NUM_CORES=$(NUM_CORES)
-
-eco-src:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/dc_read/rtl.patch
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/dc_read/tb.patch
-	python3 eco/dc_read/design_copy.py $(ECO_SRC)/design.json $(ECO_SRC)
-
-eco-synth: eco-src platform
-	$(ECO_ORFS) synth
-
-# The ECO runs on a copy of release 1.0's final database and scan chain list.
-# The floorplan check reads release 1.0's placement, which the ECO keeps.
-# A round that leaves a pin over the antenna rule starts again with a diode
-# there, up to five rounds. Where the incremental route still fails, the ECO
-# runs again in a session of its own and routes every net along its global
-# routes.
-eco-dc-read: eco-synth
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
-	cp $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/6_0_release_scan_chains.tsv
-	cp $(RESULTS)/3_place.odb $(RESULTS)/sealring.gds $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/eco_dc_read_antenna_pins.txt
-	for round in 1 2 3 4 5; do \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dc_read/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_dc_read_$$round && exit 0; \
-		test -s $(ECO_RESULTS)/eco_dc_read_antenna_pins.txt || break; \
-	done; \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dc_read/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_dc_read_full ECO_ROUTE_FULL=1
-	$(ECO_ORFS) do-6_report do-gds GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)'
-	$(KIT_KLAYOUT) -r flow/fill.py -rd input=$(ECO_RESULTS)/6_1_merged.gds -rd seal=$(ECO_RESULTS)/sealring.gds \
-		-rd output=$(ECO_RESULTS)/6_final.gds -rd afe_lef=$(AFE_VIEWS)/afe_line.lef
-
-# Its views and sign-off, as for release 1.0
-eco-dc-read-views:
-	$(MAKE) views-only FLOW_BUILD=$(ECO_FLOW) RUN=$(RUN)_dc_read
-
-ECO_SIGNOFF_ARGS = --out $(ECO_BUILD)/signoff
-
-eco-dc-read-signoff:
-	$(MAKE) signoff-checks FLOW_BUILD=$(ECO_FLOW) SIGNOFF_CONFIG=signoff/shdsl_ec_chip_dc_read.toml \
-		SIGNOFF_VARS="-D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD)" SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
-
 # Full sign-off from a clean build: every check runs, and any failure fails the target.
 # The floorplan check holds the placed design to the floorplan targets, since
 # the starting utilization is a placement figure. The clock report gives the
@@ -202,17 +146,7 @@ SIGNOFF_VARS = -D flow=$(FLOW_BUILD)
 
 signoff: clean-flow
 	$(MAKE) views
-	$(MAKE) -j 2 signoff-release signoff-eco
-
-# Release 1.0's sign-off runs beside the ECO's build and sign-off
-.PHONY: signoff-release signoff-eco
-signoff-release:
 	$(MAKE) signoff-checks
-
-signoff-eco:
-	$(MAKE) eco-dc-read
-	$(MAKE) eco-dc-read-views
-	$(MAKE) eco-dc-read-signoff
 
 # The sign-off command and the project's checks on a finished build
 signoff-checks:
@@ -256,7 +190,7 @@ image:
 		openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/image.tcl
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/platform $(ECO_BUILD)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/platform
 
 # Checks of the project's own files
 model-tests:
@@ -284,10 +218,5 @@ scan-shift:
 afe-em:
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/3_place.odb
 
-# Sign-off of release 1.1's patched sources
-eco-function: eco-src
-	signoff run signoff/shdsl_ec_chip_dc_read.toml -D eco=$(ECO_BUILD) --only lock,design,bench,mutants,coverage \
-		-j $(NUM_CORES) --out build/signoff_eco_function
-
 # Continuous integration
-ci: model-tests view-checks unit-tests fourstate function eco-function place check-floorplan scan-shift afe-em early
+ci: model-tests view-checks unit-tests fourstate function place check-floorplan scan-shift afe-em early

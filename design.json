@@ -60,7 +60,7 @@
       "+test=noadapt",
       "+test=preload",
       "+test=preload_adapt",
-      "+test=idle +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=idle,dc_read +verilator+rand+reset+2 +verilator+seed+11",
       "+test=fifo",
       "+test=rates",
       "+test=window",

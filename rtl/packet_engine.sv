@@ -16,6 +16,7 @@ module packet_engine #(
   output logic [7:0] reg_addr,
   output logic [15:0] reg_wdata,
   output logic reg_wen,
+  output logic reg_read_pending,
   input  logic [15:0] reg_rdata,
   input  logic cancel_reset_req,
   output logic ev_packet_error,
@@ -77,7 +78,6 @@ module packet_engine #(
   logic other_error;
   logic error_backlog;
 
-  logic reg_read_pending;
   read_state_t read_state;
   logic [7:0] read_word;
   logic [3:0] read_lane;

@@ -63,6 +63,7 @@ module shdsl_ec_core #(
   logic [7:0] reg_addr;
   logic [15:0] reg_wdata;
   logic reg_wen;
+  logic reg_read_pending;
   logic [15:0] reg_rdata;
   logic cancel_reset_req;
   logic ev_packet_error;
@@ -192,6 +193,7 @@ module shdsl_ec_core #(
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_wen(reg_wen),
+    .reg_read_pending(reg_read_pending),
     .reg_rdata(reg_rdata),
     .cancel_reset_req(cancel_reset_req),
     .ev_packet_error(ev_packet_error),
@@ -220,6 +222,7 @@ module shdsl_ec_core #(
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_wen(reg_wen),
+    .reg_ren(reg_read_pending),
     .reg_rdata(reg_rdata),
     .cancel_reset_req(cancel_reset_req),
     .cancel_reset_done(cancel_reset_done),

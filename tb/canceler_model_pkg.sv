@@ -26,6 +26,7 @@ package canceler_model_pkg;
   longint coef [TAPS];
   longint dc [2];
   int sign [2];
+  longint dc_history [2][$];
   int history [2][512];
   int passes;
   longint pass_ps [$];
@@ -99,6 +100,8 @@ package canceler_model_pkg;
       coef[t] = 0;
     for (int p = 0; p < 2; p++) begin
       dc[p] = 0;
+      dc_history[p].delete();
+      dc_history[p].push_back(0);
       sign[p] = 0;
       for (int i = 0; i < 512; i++)
         history[p][i] = 0;
@@ -225,6 +228,7 @@ package canceler_model_pkg;
       sign[p] = w[p] > 0 ? 1 : (w[p] < 0 ? -1 : 0);
       if (dc_on)
         dc[p] = sat32(dc[p] + longint'(sign[p]) * (longint'(1) << dcstep[p]));
+      dc_history[p].push_back(dc[p]);
     end
     passes++;
     pass_ps.push_back(tick_ps);
