@@ -362,7 +362,7 @@ Registers are 16 bits wide. Unlisted addresses read as 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0x0001
-     - Bit 0 ``CLEAR`` (memory clear running), bit 1 ``PASS`` (a pass is running), bits 12:8 transmit FIFO level (0 to 16)
+     - Bit 0 ``CLEAR`` (memory clear running), bit 1 ``PASS`` (a pass is running, from the cycle after its tick to the cycle of its last write-back), bits 12:8 transmit FIFO level (0 to 16)
    * - 0x04
      - ``IRQ_STATUS``
      - W1C
@@ -497,27 +497,44 @@ Resets
 ``rst_n`` resets the whole chip. It asserts at once and is released through a
 synchronizer in each clock domain, two cycles of that domain's clock after the
 pin rises. It must be held low for at least 200 ns with both clocks running.
-The canceler's own reset is registered once more, so it leaves reset one core
-cycle after the rest of the core domain, at the third ``core_clk`` edge after the
-pin rises. A strobe up to that edge is not seen. After its release the canceler clears its
-memories, which takes 80 core cycles:
-every history word and words 0 to 79 of every bank are written with zero. The
-input stream is taken from the first ``host_clk`` cycle after the release in that
-domain. Ticks that come during the clear start no pass. The packet engine keeps
-decoding during the clear, and coefficient accesses wait for the clear to end.
+The canceler leaves reset one core cycle after the rest of the core domain, at
+the third ``core_clk`` edge after the pin rises, and a strobe up to that edge is
+not seen. After its release the canceler clears its memories, which takes 80
+core cycles: every history word and words 0 to 79 of every bank are written with
+zero. The input stream is taken from the first ``host_clk`` cycle after the
+release in that domain. The packet engine keeps decoding during the clear, and
+coefficient accesses wait for the clear to end.
 
-Writing 1 to ``CONTROL.CANCEL_RESET`` resets the canceler alone: the transmit
-tick logic, the history, the lanes, the adder tree, the residual unit and the
-pass sequencer, and then clears their memories as above. From the cycle in which
-the command is decoded the packet engine takes no further packet until the clear
-has ended, so every packet sent after the command acts on the cleared canceler.
-The reset itself starts once the pass under way has written back its last word,
-the coefficient write queue is empty and the ``RESIDUAL`` packet under way is
-written. Writes queued before the command are therefore made and then cleared. No bytes are lost or replayed,
-because the input FIFO holds 128 bytes and the longest stall is about 185 core
-cycles (70 bytes). The register file, the packet engine, the FIFOs, the transmit
-FIFO and the output framing are not reset by the command, and the residual
-sequence number runs on. In ``test_mode`` the command is ignored.
+Ticks that come during the clear start no pass. Such a tick takes a symbol from
+the transmit FIFO and sends its codes like any other tick, or sends the idle code
+and counts an underrun when the FIFO is empty, and its ``RESIDUAL`` packet has
+``PASS`` clear. Its symbol does not enter the history, which holds level 0 for
+it.
+
+Writing 1 to ``CONTROL.CANCEL_RESET`` resets the canceler alone: the history, the
+lanes, the adder tree, the residual unit and the pass sequencer, which then clear
+their memories as above. The command takes effect two core cycles after its
+decode. From then on ticks start no pass until the clear has ended, and the
+packet engine takes no further packet until the reset starts. The reset starts
+once the pass under way has written back its last word and the coefficient write
+queue is empty, so writes queued before the command are made first and words 0
+to 79 are cleared after them. The reset starts at most about 105 core cycles after
+the decode, whatever the strobe spacing. Packets decoded after that act on the
+cleared canceler, because coefficient accesses wait for the clear. The longest
+stall, a coefficient access right behind the command, is about 190 core cycles
+(72 bytes at the full input rate), so the 128-byte input FIFO loses no bytes and
+none are replayed.
+
+The tick logic is not reset by the command. Strobes go on through the reset and
+the clear, every strobe 93 or more core cycles after the last tick, including
+the last tick before the command, is a tick as described above, and an earlier
+strobe is a gap. The register file, the packet engine, the FIFOs, the transmit
+FIFO and the output framing are not reset by the command either, and the residual
+sequence number runs on. A command decoded during the reset or the clear of an
+earlier one, or during the clear after a chip reset, starts the reset and the
+clear again. ``CONTROL.CANCEL_RESET`` reads 1 from the cycle in which the command
+takes effect until the last clear has ended. In ``test_mode`` the command is
+ignored.
 
 In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` acts on every
 register at once. The release in each domain is then the rise of ``rst_n``

@@ -7,7 +7,6 @@ module host_tx (
   input  logic [7:0] res_flags,
   input  logic [15:0] res_e0,
   input  logic [15:0] res_e1,
-  output logic res_busy,
   output logic ev_out_overflow,
   input  logic reply_valid,
   input  logic reply_long,
@@ -33,7 +32,6 @@ module host_tx (
   logic [2:0] bytes_left;
   logic [55:0] packet;
   logic packet_start;
-  logic packet_is_residual;
   logic writer_idle;
   logic res_fits;
   logic reply_fits;
@@ -89,17 +87,14 @@ module host_tx (
       bytes_left <= 3'd0;
       packet <= '0;
       packet_start <= 1'b0;
-      packet_is_residual <= 1'b0;
     end else if (res_start) begin
       bytes_left <= 3'd7;
       packet <= {TYPE_RESIDUAL, sequence_number, res_fields};
       packet_start <= 1'b1;
-      packet_is_residual <= 1'b1;
     end else if (reply_ready) begin
       bytes_left <= reply_long ? 3'd7 : 3'd4;
       packet <= reply_bytes;
       packet_start <= 1'b1;
-      packet_is_residual <= 1'b0;
     end else if (!writer_idle) begin
       bytes_left <= bytes_left - 3'd1;
       packet <= {packet[47:0], 8'h00};
@@ -108,7 +103,6 @@ module host_tx (
   end
 
   assign fifo_write = !writer_idle;
-  assign res_busy = res_valid || res_pending || (fifo_write && packet_is_residual);
 
   // Output FIFO, 32 words of {sop, data}
   async_fifo #(

@@ -18,7 +18,7 @@ module packet_engine #(
   output logic reg_wen,
   output logic reg_read_pending,
   input  logic [15:0] reg_rdata,
-  input  logic cancel_reset_req,
+  input  logic cancel_pending,
   output logic ev_packet_error,
   output logic ev_in_overflow,
   output logic coef_valid,
@@ -117,7 +117,7 @@ module packet_engine #(
   assign last_byte = parse_state == PARSE_COLLECT && !byte_sop && byte_index == last_index;
 
   // Stall only on a packet's last byte, where it would be decoded
-  assign engine_busy = reply_valid || reg_read_pending || read_state != READ_IDLE || cancel_reset_req;
+  assign engine_busy = reply_valid || reg_read_pending || read_state != READ_IDLE || cancel_pending;
   assign hold = engine_busy || (packet_type == TYPE_COEF_WRITE && queue_full);
   assign byte_take = byte_valid && !(last_byte && hold);
   assign decode = byte_take && last_byte;

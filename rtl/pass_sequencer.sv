@@ -6,6 +6,7 @@ module pass_sequencer #(
   input  logic clk,
   input  logic rst_n,
   input  logic tick,
+  input  logic hold,
   input  logic adapt_en,
   input  logic [3:0] step0,
   input  logic [3:0] step1,
@@ -18,7 +19,8 @@ module pass_sequencer #(
   output logic coef_rvalid,
   output logic [31:0] coef_rdata,
   output logic clear_busy,
-  output logic pass_busy,
+  output logic pass_running,
+  output logic host_write_pending,
   output logic pass_done,
   output logic [7:0] pass_cycles,
   output logic [7:0] loop_cycles,
@@ -91,7 +93,6 @@ module pass_sequencer #(
   logic host_read;
   logic host_write;
   logic [LANES-1:0] host_lanes;
-  logic host_write_pending;
   logic [4:0] read_track;
   logic [LANES-1:0] read_lanes;
   logic [31:0] gather_next [2];
@@ -103,7 +104,6 @@ module pass_sequencer #(
   logic [1:0] held;
   logic [1:0] held_all;
   logic all_done;
-  logic [1:0] idle_busy;
 
   function automatic logic [LANES-1:0] lanes_below(int limit);
     logic [LANES-1:0] mask;
@@ -128,9 +128,10 @@ module pass_sequencer #(
 
   assign clear_busy = clearing;
 
-  // Word issue, one word per cycle from the tick
-  assign start = tick && !clearing;
-  assign idle_tick = tick && clearing;
+  // Word issue, one word per cycle from the tick. A tick in the clear or in a
+  // canceler reset starts no pass.
+  assign start = tick && !clearing && !hold;
+  assign idle_tick = tick && (clearing || hold);
   assign issue = start || issuing;
   assign word = start ? 8'd0 : issue_word;
 
@@ -411,17 +412,16 @@ module pass_sequencer #(
     end
   end
 
-  // Busy until the residual packet is with host_tx and a host write has reached its bank
+  // Pass from its tick to its last write-back
+  assign pass_running = pass_active;
+
+  // Hold the canceler reset until a host write has reached its bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_busy <= 2'b00;
       host_write_pending <= 1'b0;
     end else begin
-      idle_busy <= {idle_busy[0], idle_tick};
       host_write_pending <= host_write;
     end
   end
-
-  assign pass_busy = tick || pass_active || pass_done || (|idle_busy) || host_write_pending;
 
 endmodule

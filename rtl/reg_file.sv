@@ -11,10 +11,11 @@ module reg_file #(
   input  logic reg_wen,
   input  logic reg_ren,
   output logic [15:0] reg_rdata,
-  output logic cancel_reset_req,
-  input  logic cancel_reset_done,
+  output logic cancel_pending,
+  input  logic cancel_start,
+  input  logic cancel_hold,
   input  logic clear_busy,
-  input  logic pass_busy,
+  input  logic pass_running,
   input  logic [4:0] tx_level,
   input  logic pass_done,
   input  logic [7:0] pass_cycles,
@@ -90,14 +91,14 @@ module reg_file #(
   assign dcstep0 = step[11:8];
   assign dcstep1 = step[15:12];
 
-  // Canceler reset request, held until its clear has ended
+  // Canceler reset command, pending until the reset starts
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cancel_reset_req <= 1'b0;
-    end else if (cancel_reset_done) begin
-      cancel_reset_req <= 1'b0;
+      cancel_pending <= 1'b0;
     end else if (reg_wen && reg_addr == ADDR_CONTROL && reg_wdata[8] && !test_mode) begin
-      cancel_reset_req <= 1'b1;
+      cancel_pending <= 1'b1;
+    end else if (cancel_start) begin
+      cancel_pending <= 1'b0;
     end
   end
 
@@ -178,9 +179,9 @@ module reg_file #(
   always_comb begin
     case (reg_addr)
       ADDR_ID: reg_rdata = CHIP_ID;
-      ADDR_CONTROL: reg_rdata = {7'd0, cancel_reset_req, 6'd0, dc_en, adapt_en};
+      ADDR_CONTROL: reg_rdata = {7'd0, cancel_hold, 6'd0, dc_en, adapt_en};
       ADDR_STEP: reg_rdata = step;
-      ADDR_STATUS: reg_rdata = {3'd0, tx_level, 6'd0, pass_busy, clear_busy};
+      ADDR_STATUS: reg_rdata = {3'd0, tx_level, 6'd0, pass_running, clear_busy};
       ADDR_IRQ_STATUS: reg_rdata = {10'd0, irq_status};
       ADDR_IRQ_ENABLE: reg_rdata = {10'd0, irq_enable};
       ADDR_PASS_CYCLES: reg_rdata = {8'd0, pass_cycles_max};

@@ -5,6 +5,7 @@ module residual #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic core_rst_n,
   input  logic tick,
   input  logic [15:0] afe0_rx_sample,
   input  logic afe0_rx_strobe,
@@ -17,6 +18,7 @@ module residual #(
   input  logic sum_last,
   input  logic idle_tick,
   input  logic tx_idle,
+  input  logic tx_empty,
   input  logic dc_en,
   input  logic [3:0] dcstep0,
   input  logic [3:0] dcstep1,
@@ -155,9 +157,10 @@ module residual #(
     end
   end
 
-  // Residual packet fields
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Residual packet fields. The packet of a tick in a canceler reset is made
+  // too, so its valid flag is on the chip reset.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= idle_tick || (residual_valid && residual_pair);
@@ -166,7 +169,7 @@ module residual #(
 
   always_ff @(posedge clk) begin
     if (idle_tick) begin
-      res_flags <= 8'h02;
+      res_flags <= {6'd0, tx_empty, 1'b0};
       res_e0 <= 16'd0;
       res_e1 <= 16'd0;
     end else if (residual_valid && residual_pair) begin

@@ -34,7 +34,9 @@ module shdsl_ec_core #(
   logic core_rst_n;
   logic host_rst_n;
   logic cancel_rst_n;
-  logic cancel_reset_done;
+  logic cancel_start;
+  logic cancel_hold;
+  logic strobe_enable;
 
   // Input FIFO
   logic in_fifo_pop;
@@ -65,7 +67,7 @@ module shdsl_ec_core #(
   logic reg_wen;
   logic reg_read_pending;
   logic [15:0] reg_rdata;
-  logic cancel_reset_req;
+  logic cancel_pending;
   logic ev_packet_error;
   logic ev_in_overflow;
   logic adapt_en;
@@ -87,8 +89,8 @@ module shdsl_ec_core #(
   logic [7:0] res_flags;
   logic [15:0] res_e0;
   logic [15:0] res_e1;
-  logic res_busy;
-  logic pass_busy;
+  logic pass_running;
+  logic host_write_pending;
   logic clear_busy;
   logic pass_done;
   logic [7:0] pass_cycles;
@@ -105,6 +107,7 @@ module shdsl_ec_core #(
   logic tick;
   logic idle_tick;
   logic tx_idle;
+  logic tx_empty;
   logic [5:0] sym_level0;
   logic [5:0] sym_level1;
   logic history_pass_start;
@@ -150,15 +153,17 @@ module shdsl_ec_core #(
     .host_clk(host_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .cancel_reset_req(cancel_reset_req),
-    .pass_busy(pass_busy),
-    .res_busy(res_busy),
+    .cancel_pending(cancel_pending),
+    .pass_running(pass_running),
+    .host_write_pending(host_write_pending),
     .coef_queue_empty(coef_queue_empty),
     .clear_busy(clear_busy),
     .core_rst_n(core_rst_n),
     .host_rst_n(host_rst_n),
     .cancel_rst_n(cancel_rst_n),
-    .cancel_reset_done(cancel_reset_done)
+    .cancel_start(cancel_start),
+    .cancel_hold(cancel_hold),
+    .strobe_enable(strobe_enable)
   );
 
   // Host side
@@ -195,7 +200,7 @@ module shdsl_ec_core #(
     .reg_wen(reg_wen),
     .reg_read_pending(reg_read_pending),
     .reg_rdata(reg_rdata),
-    .cancel_reset_req(cancel_reset_req),
+    .cancel_pending(cancel_pending),
     .ev_packet_error(ev_packet_error),
     .ev_in_overflow(ev_in_overflow),
     .coef_valid(coef_valid),
@@ -224,10 +229,11 @@ module shdsl_ec_core #(
     .reg_wen(reg_wen),
     .reg_ren(reg_read_pending),
     .reg_rdata(reg_rdata),
-    .cancel_reset_req(cancel_reset_req),
-    .cancel_reset_done(cancel_reset_done),
+    .cancel_pending(cancel_pending),
+    .cancel_start(cancel_start),
+    .cancel_hold(cancel_hold),
     .clear_busy(clear_busy),
-    .pass_busy(pass_busy),
+    .pass_running(pass_running),
     .tx_level(tx_level),
     .pass_done(pass_done),
     .pass_cycles(pass_cycles),
@@ -256,7 +262,6 @@ module shdsl_ec_core #(
     .res_flags(res_flags),
     .res_e0(res_e0),
     .res_e1(res_e1),
-    .res_busy(res_busy),
     .ev_out_overflow(ev_out_overflow),
     .reply_valid(reply_valid),
     .reply_long(reply_long),
@@ -275,11 +280,10 @@ module shdsl_ec_core #(
   transmit u_transmit (
     .clk(core_clk),
     .core_rst_n(core_rst_n),
-    .cancel_rst_n(cancel_rst_n),
+    .strobe_enable(strobe_enable),
     .sym_push(sym_push),
     .sym_code0(sym_code0),
     .sym_code1(sym_code1),
-    .clear_busy(clear_busy),
     .afe0_rx_strobe(afe0_rx_strobe),
     .afe0_tx_code(afe0_tx_code),
     .afe0_tx_strobe(afe0_tx_strobe),
@@ -289,6 +293,7 @@ module shdsl_ec_core #(
     .sym_level0(sym_level0),
     .sym_level1(sym_level1),
     .tx_idle(tx_idle),
+    .tx_empty(tx_empty),
     .tx_level(tx_level),
     .ev_gap(ev_gap),
     .ev_tx_overflow(ev_tx_overflow),
@@ -364,6 +369,7 @@ module shdsl_ec_core #(
   ) u_residual (
     .clk(core_clk),
     .rst_n(cancel_rst_n),
+    .core_rst_n(core_rst_n),
     .tick(tick),
     .afe0_rx_sample(afe0_rx_sample),
     .afe0_rx_strobe(afe0_rx_strobe),
@@ -376,6 +382,7 @@ module shdsl_ec_core #(
     .sum_last(sum_tag[0]),
     .idle_tick(idle_tick),
     .tx_idle(tx_idle),
+    .tx_empty(tx_empty),
     .dc_en(dc_en),
     .dcstep0(dcstep0),
     .dcstep1(dcstep1),
@@ -396,6 +403,7 @@ module shdsl_ec_core #(
     .clk(core_clk),
     .rst_n(cancel_rst_n),
     .tick(tick),
+    .hold(cancel_hold),
     .adapt_en(adapt_en),
     .step0(step0),
     .step1(step1),
@@ -408,7 +416,8 @@ module shdsl_ec_core #(
     .coef_rvalid(coef_rvalid),
     .coef_rdata(coef_rdata),
     .clear_busy(clear_busy),
-    .pass_busy(pass_busy),
+    .pass_running(pass_running),
+    .host_write_pending(host_write_pending),
     .pass_done(pass_done),
     .pass_cycles(pass_cycles),
     .loop_cycles(loop_cycles),

@@ -3,11 +3,10 @@
 module transmit (
   input  logic clk,
   input  logic core_rst_n,
-  input  logic cancel_rst_n,
+  input  logic strobe_enable,
   input  logic sym_push,
   input  logic [4:0] sym_code0,
   input  logic [4:0] sym_code1,
-  input  logic clear_busy,
   input  logic afe0_rx_strobe,
   output logic [4:0] afe0_tx_code,
   output logic afe0_tx_strobe,
@@ -17,6 +16,7 @@ module transmit (
   output logic [5:0] sym_level0,
   output logic [5:0] sym_level1,
   output logic tx_idle,
+  output logic tx_empty,
   output logic [4:0] tx_level,
   output logic ev_gap,
   output logic ev_tx_overflow,
@@ -38,16 +38,16 @@ module transmit (
   logic strobe_q;
   logic [6:0] since_tick;
   logic spaced;
-  logic pass_tick;
   logic [4:0] code0;
   logic [4:0] code1;
 
-  // Tick and gap check
-  always_ff @(posedge clk or negedge cancel_rst_n) begin
-    if (!cancel_rst_n) begin
+  // Tick and gap check. They run on through a canceler reset, so that no
+  // strobe is lost to it and the spacing counts from the last tick.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       strobe_q <= 1'b0;
     end else begin
-      strobe_q <= afe0_rx_strobe;
+      strobe_q <= afe0_rx_strobe && strobe_enable;
     end
   end
 
@@ -55,8 +55,8 @@ module transmit (
   // AND of two flops. The tick drives the pass sequencer and history across the core.
   assign tick = strobe_q && spaced;
 
-  always_ff @(posedge clk or negedge cancel_rst_n) begin
-    if (!cancel_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       since_tick <= TICK_SPACING;
       spaced <= 1'b1;
     end else if (tick) begin
@@ -68,13 +68,11 @@ module transmit (
     end
   end
 
-  assign pass_tick = tick && !clear_busy;
-
   // Transmit FIFO
   assign full = level == 5'(DEPTH);
   assign empty = level == 5'd0;
   assign push = sym_push && !full;
-  assign pop = pass_tick && !empty;
+  assign pop = tick && !empty;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -104,13 +102,14 @@ module transmit (
   end
 
   assign tx_level = level;
+  assign tx_empty = empty;
 
   // Codes of this tick
   assign code0 = pop ? entries[read_ptr][4:0] : IDLE_CODE;
   assign code1 = pop ? entries[read_ptr][9:5] : IDLE_CODE;
 
-  always_ff @(posedge clk or negedge cancel_rst_n) begin
-    if (!cancel_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       afe0_tx_code <= IDLE_CODE;
       afe1_tx_code <= IDLE_CODE;
       afe0_tx_strobe <= 1'b0;
@@ -144,7 +143,7 @@ module transmit (
     end else begin
       ev_gap <= strobe_q && !spaced;
       ev_tx_overflow <= sym_push && full;
-      ev_tx_underrun <= pass_tick && empty;
+      ev_tx_underrun <= tick && empty;
     end
   end
 
