@@ -98,6 +98,13 @@ output stream follows the same rules. The chip writes the bytes of an output
 packet in order, but gaps can appear inside a packet, so the host must take a
 byte in every cycle in which ``host_out_valid`` is high.
 
+The host must pace its requests. The packet engine holds each read until its
+reply is written, replies are longer than requests, and while passes run,
+coefficient accesses are made only in the few cycles between passes, so at the
+full rate about one ``COEF_READ`` is answered per tick. Bytes sent ahead of what
+the engine has taken must fit in the 128-byte input FIFO, or the rest are lost
+and counted in ``IN_OVERFLOWS``.
+
 Input packets
 -------------
 
@@ -134,8 +141,8 @@ All multi-byte fields are sent most significant byte first.
 
 A packet is dropped and counted in ``PKT_ERRORS`` when its type is unknown, when
 a new start of packet comes before its last byte, or when its lane is not below
-the lane count. Bytes after a packet's last byte and before the next start of
-packet are dropped and counted in the same way. Every drop sets
+the lane count. Bytes after a packet's last byte, up to the next start of packet, are dropped
+and count once. Every drop sets
 ``IRQ_STATUS.PACKET``. A packet of unknown type runs to the next start of packet
 and counts once. A start of packet that cuts the previous packet short and has an
 unknown type itself counts twice. A lane error is counted at the packet's last
@@ -201,7 +208,9 @@ starts at 0 after a chip reset. It is not changed by a canceler reset.
 
 When ``PASS`` is clear, ``e0``, ``e1`` and bits 5:2 are zero.
 
-Replies come in the order of their requests. A reply is written to the output
+Replies come in the order of their requests. A ``REG_READ`` takes its
+register's value in the core cycle after its decode, and a ``RESIDUAL`` packet
+made while a reply waits for the output is written before that reply. A reply is written to the output
 only when the output FIFO has room for the reply and one ``RESIDUAL`` packet, so
 residual packets are never lost to replies. Packets never interleave in the
 output stream.
@@ -271,6 +280,12 @@ residual, when ``CONTROL.DC`` is set
 
    d_p(n+1) = \mathrm{sat}_{32}\bigl(d_p(n) + s_p(n)\, 2^{\mathrm{DCSTEP}_p}\bigr)
 
+Each pair's offset takes its new value when that pair's residual is computed,
+during the pass (pair 0 about halfway), before the pass's ``RESIDUAL`` packet is
+written, so a read during a pass returns ``d_p(n)`` or ``d_p(n+1)``.
+``CONTROL.ADAPT``, ``CONTROL.DC`` and ``STEP`` are taken at each tick and hold
+for that pass and its DC step.
+
 Coefficient addressing
 ----------------------
 
@@ -309,7 +324,7 @@ Taps are numbered in the order of the pass, in four segments:
 Tap ``t`` sits in word ``t / 8``, lane ``t mod 8``, and is tap ``k = t - (first
 tap of its segment)`` of its segment. ``COEF_WRITE`` and ``COEF_READ`` address a
 word (0 to 255) and a lane (0 to 7). Words 80 to 255 are not used by the pass and
-can be used as scratch storage.
+can be used as scratch storage. They keep their values through both resets.
 
 Host coefficient access
 -----------------------
@@ -332,7 +347,8 @@ further packet until the read's reply is written.
 Registers
 ---------
 
-Registers are 16 bits wide. Unlisted addresses read as 0 and ignore writes.
+Registers are 16 bits wide. Unlisted addresses, and bits that no field names,
+read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +418,7 @@ Registers are 16 bits wide. Unlisted addresses read as 0 and ignore writes.
      - ``IN_OVERFLOWS``
      - RO
      - 0x0000
-     - Runs of input bytes lost to a full input FIFO, one count for each run
+     - Runs of input bytes lost to a full input FIFO, one count for each run. A run ends at the next byte that the input FIFO stores, and is counted when that byte reaches the packet engine
    * - 0x0C
      - ``OUT_OVERFLOWS``
      - RO
@@ -417,12 +433,12 @@ Registers are 16 bits wide. Unlisted addresses read as 0 and ignore writes.
      - ``DC0_HI``
      - RO
      - 0x0000
-     - Bits 31:16 of the DC offset of pair 0. From release 1.1 the read also captures bits 15:0 of the same value
+     - Bits 31:16 of the DC offset of pair 0. The read also captures bits 15:0 of the same value
    * - 0x11
      - ``DC0_LO``
      - RO
      - 0x0000
-     - Release 1.1: bits 15:0 captured by the last ``DC0_HI`` read. Release 1.0: bits 15:0 of the DC offset of pair 0
+     - Bits 15:0 captured by the last ``DC0_HI`` read
    * - 0x12
      - ``DC1_HI``
      - RO
@@ -449,7 +465,7 @@ Reading a DC offset
 A DC offset is 32 bits wide and is read in two ``REG_READ`` packets, ``_HI``
 first. With ``CONTROL.DC`` set the offset changes at every tick, about every
 700 ns, which is less than two read packets and their replies take on the
-streams. Release 1.1 therefore captures the low half when the high half is read:
+streams. The chip therefore captures the low half when the high half is read:
 
 - A read of ``DC0_HI`` or ``DC1_HI`` returns bits 31:16 of that pair's offset
   and, in the core cycle in which the reply takes them, stores bits 15:0 of the
@@ -465,32 +481,6 @@ streams. Release 1.1 therefore captures the low half when the high half is read:
   the command and an ``_LO`` read made after it still give one offset value.
   The first ``_HI`` read after the command captures the cleared offset, 0.
 
-Release 1.0 returns bits 15:0 of the offset as they are in the cycle of the
-``_LO`` read. An ``_HI`` then ``_LO`` read there gives a value that the offset
-never held whenever a carry or borrow crosses bit 16 between the two reads.
-Everything else is the same in both releases: pins, packets, the other
-registers, the pass and its cycle counts.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Read
-     - Release 1.0
-     - Release 1.1
-   * - ``DCp_HI``
-     - Offset bits 31:16
-     - Offset bits 31:16, and bits 15:0 are captured
-   * - ``DCp_LO``
-     - Offset bits 15:0 in the cycle of this read
-     - Bits 15:0 captured by the last ``DCp_HI`` read
-   * - ``DCp_LO`` after a chip reset, before any ``DCp_HI`` read
-     - Offset bits 15:0
-     - 0
-   * - ``DCp_LO`` after a canceler reset, before any ``DCp_HI`` read
-     - 0 (the cleared offset)
-     - Bits captured before the canceler reset
-
 Resets
 ------
 
@@ -501,8 +491,8 @@ The canceler leaves reset one core cycle after the rest of the core domain, at
 the third ``core_clk`` edge after the pin rises, and a strobe up to that edge is
 not seen. After its release the canceler clears its memories, which takes 80
 core cycles: every history word and words 0 to 79 of every bank are written with
-zero. The input stream is taken from the first ``host_clk`` cycle after the
-release in that domain. The packet engine keeps decoding during the clear, and
+zero. The first input byte taken is the one at the third rising ``host_clk``
+edge after ``rst_n`` rises. The packet engine keeps decoding during the clear, and
 coefficient accesses wait for the clear to end.
 
 Ticks that come during the clear start no pass. Such a tick takes a symbol from
@@ -538,5 +528,5 @@ ignored.
 
 In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` acts on every
 register at once. The release in each domain is then the rise of ``rst_n``
-itself, and the input stream is taken from the first ``host_clk`` edge after the
-pin rises.
+itself, and the first input byte taken is the one at the first rising
+``host_clk`` edge after the pin rises.

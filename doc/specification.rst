@@ -217,8 +217,8 @@ All signals below are on ``core_clk`` and active high unless named ``_n``.
      - Register write
    * - ``reg_rdata[15:0]``
      - Read data of ``reg_addr``, combinational
-   * - ``cancel_reset_req``
-     - ``CONTROL.CANCEL_RESET`` as stored; the packet engine decodes no packet while it is high
+   * - ``cancel_pending``
+     - A canceler reset command waits for its reset to start; the packet engine decodes no packet while it is high
    * - ``ev_packet_error``
      - One packet or run of bytes dropped
    * - ``ev_in_overflow``
@@ -249,10 +249,10 @@ All signals below are on ``core_clk`` and active high unless named ``_n``.
      - Residual packet fields valid, one pulse per tick
    * - ``res_flags[7:0]``, ``res_e0[15:0]``, ``res_e1[15:0]``
      - Packet fields
-   * - ``res_busy``
-     - From host_tx: a residual packet is waiting or being written
-   * - ``pass_busy``
-     - From the sequencer: a pass uses the banks or its pipeline is not drained
+   * - ``pass_running``
+     - From the sequencer: a pass runs, from the cycle after its tick until its last write-back and the signs at every lane (``STATUS.PASS``)
+   * - ``host_write_pending``
+     - From the sequencer: a host coefficient write made in the last cycle has not reached its bank
    * - ``clear_busy``
      - From the sequencer: the memory clear is running
    * - ``pass_done``, ``pass_cycles[7:0]``, ``loop_cycles[7:0]``
@@ -267,16 +267,23 @@ All signals below are on ``core_clk`` and active high unless named ``_n``.
      - From the register file
    * - ``irq_level``
      - From the register file to host_tx, which synchronizes it to ``host_clk``
-   * - ``cancel_reset_done``
-     - From reset_ctrl to the register file: one pulse when the clear after a canceler reset has ended
+   * - ``cancel_start``
+     - From reset_ctrl: the canceler reset starts in this cycle, and the register file clears ``cancel_pending``
+   * - ``cancel_hold``
+     - From reset_ctrl: a command is pending or its reset or clear runs (``CONTROL.CANCEL_RESET``); ticks start no pass while it is high
+   * - ``strobe_enable``
+     - From reset_ctrl to transmit: strobes are taken, from the canceler's release after a chip reset
 
 ``reset_ctrl`` gives ``core_rst_n`` and ``host_rst_n`` (asynchronous assertion,
 release through ``reset_sync``), and ``cancel_rst_n`` for the canceler units. The
-canceler reset is pulsed from a register once ``cancel_reset_req`` is high,
-``pass_busy`` and ``res_busy`` are low and ``coef_queue_empty`` is high. The
-sequencer starts the clear on its own after any reset, and ``reg_file`` clears
-``CONTROL.CANCEL_RESET`` when that clear ends. In ``test_mode`` the synchronizers
-are bypassed and ``cancel_reset_req`` is ignored.
+canceler reset is pulsed from a register for two cycles once ``cancel_pending``
+is high, ``pass_running`` and ``host_write_pending`` are low and
+``coef_queue_empty`` is high, in any state, so a command during an earlier reset
+or clear starts both again. The sequencer starts the clear on its own after any
+reset. The transmit unit, the residual packet's valid flag and host_tx are on
+``core_rst_n``, so the tick logic runs through a canceler reset, and a tick in
+the reset or the clear takes its symbol and makes its packet without a pass. In
+``test_mode`` the synchronizers are bypassed and ``cancel_pending`` is never set.
 
 Clocks and modes
 ----------------
@@ -300,9 +307,9 @@ Clocks and modes
 
 The two clocks are asynchronous. The only crossings are the two asynchronous
 FIFOs (Gray pointers through two-stage synchronizers), the reset synchronizers
-and the interrupt synchronizer. Each crossing is bounded in the constraints by a
-maximum delay of one period of the capturing clock, so that a Gray code arrives
-within one cycle of its launch.
+and the interrupt synchronizer. The constraints bound every crossing to one
+``core_clk`` period, the shorter of the two, so that a Gray code arrives within
+one cycle of its launch.
 
 ``core_clk`` must reach every sink, the AFE and SRAM clock pins included, within
 3.5 ns of its pad, with at most 0.7 ns of skew. The AFE interface was

@@ -113,7 +113,7 @@ reason = "lockup latch where a scan chain passes from core_clk to host_clk flops
 scheme = "other"
 from = ["*"]
 to = ["scan_out"]
-reason = "scan_out is read by the tester only in shift mode; functional mode cuts every path to it by a false path, and a chain may end on a host_clk flop"
+reason = "scan_out is read by the tester only in shift mode; each scan_out is its chain's end ANDed with test_mode, which functional mode holds low, and a chain may end on a host_clk flop"
 
 # Board loads on the output pads
 [[timing.macro_pin]]
