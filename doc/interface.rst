@@ -173,7 +173,8 @@ Output packets
      - type, word, lane, coefficient bits 31:24, 23:16, 15:8, 7:0
 
 The chip sends one ``RESIDUAL`` packet for every symbol tick, including ticks in
-which no pass runs. The host uses these packets to pace its symbols: each packet
+which no pass runs. Each is ready 90 core cycles after its tick, with or without
+a pass, so residual packets come at least a tick apart. The host uses these packets to pace its symbols: each packet
 allows one more ``SYMBOLS`` packet. The sequence byte counts ticks modulo 256 and
 starts at 0 after a chip reset. It is not changed by a canceler reset.
 
@@ -378,7 +379,7 @@ read as 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0x0001
-     - Bit 0 ``CLEAR`` (memory clear running), bit 1 ``PASS`` (a pass is running, from the cycle after its tick to the cycle of its last write-back), bits 12:8 transmit FIFO level (0 to 16)
+     - Bit 0 ``CLEAR`` (memory clear running), bit 1 ``PASS`` (a pass is running, from the cycle after its tick until the canceler is ready for the next tick, as counted in ``PASS_CYCLES``), bits 12:8 transmit FIFO level (0 to 16)
    * - 0x04
      - ``IRQ_STATUS``
      - W1C
@@ -393,12 +394,12 @@ read as 0 and ignore writes.
      - ``PASS_CYCLES``
      - RO
      - 0x0000
-     - Largest count since reset from a tick to the cycle in which the canceler is ready for the next tick
+     - Largest count since a chip reset from a tick to the cycle in which the canceler is ready for the next tick
    * - 0x07
      - ``LOOP_CYCLES``
      - RO
      - 0x0000
-     - Largest count since reset from a pass's last coefficient read to the cycle in which the residual's sign is at every lane's update
+     - Largest count since a chip reset from a pass's last coefficient read to the cycle in which the residual's sign is at every lane's update
    * - 0x08
      - ``GAP_ERRORS``
      - RO
@@ -479,7 +480,8 @@ streams. The chip therefore captures the low half when the high half is read:
 - The captured bits are 0 after a chip reset. A canceler reset leaves them as
   they are, like the rest of the register file, so an ``_HI`` read made before
   the command and an ``_LO`` read made after it still give one offset value.
-  The first ``_HI`` read after the command captures the cleared offset, 0.
+  An ``_HI`` read made after the reset has started and before the first pass
+  after the clear captures the cleared offset, 0.
 
 Resets
 ------
@@ -503,17 +505,28 @@ it.
 
 Writing 1 to ``CONTROL.CANCEL_RESET`` resets the canceler alone: the history, the
 lanes, the adder tree, the residual unit and the pass sequencer, which then clear
-their memories as above. The command takes effect two core cycles after its
-decode. From then on ticks start no pass until the clear has ended, and the
-packet engine takes no further packet until the reset starts. The reset starts
-once the pass under way has written back its last word and the coefficient write
-queue is empty, so writes queued before the command are made first and words 0
-to 79 are cleared after them. The reset starts at most about 105 core cycles after
-the decode, whatever the strobe spacing. Packets decoded after that act on the
-cleared canceler, because coefficient accesses wait for the clear. The longest
-stall, a coefficient access right behind the command, is about 190 core cycles
-(72 bytes at the full input rate), so the 128-byte input FIFO loses no bytes and
-none are replayed.
+their memories as above. In the cycles below, D is the core cycle in which the
+packet engine decodes the command's last byte. The command takes effect in D+2:
+from then on ticks start no pass, and the packet engine decodes no further packet
+(the next packet's bytes are taken up to its last one, which waits). The reset
+starts in the first cycle S, from D+2 on, in which no pass is running, the
+coefficient write queue is empty and no queued write is still on its way to its
+bank. Writes queued before the command are therefore made first, and words 0 to
+79 are cleared after them. S is at most D+102, with a pass started at D+1 and
+eight writes queued, whatever the strobe spacing. The canceler is in reset in
+S+1 and S+2, the clear runs until S+82, and a tick in S+84 or later starts a pass
+again. Whether a tick within a few cycles of D starts a pass is free, since D
+cannot be seen at the pins.
+
+The packet engine decodes again from S+1. Packets decoded from then on act on
+the cleared canceler, because coefficient accesses wait for the clear, and
+``STATUS.CLEAR`` reads 1 from S+1. The longest stall is a ``COEF_READ`` right
+behind the command that waits for the clear and then for the pass of a tick in
+S+84, about 280 core cycles (105 bytes at the full input rate). The 128-byte
+input FIFO holds that if no more than 23 bytes wait ahead of the command, so no
+bytes are lost and none are replayed. Symbols sent behind the command wait with
+it, so keep four symbols in the transmit FIFO before a command to avoid
+underruns.
 
 The tick logic is not reset by the command. Strobes go on through the reset and
 the clear, every strobe 93 or more core cycles after the last tick, including
@@ -522,11 +535,10 @@ strobe is a gap. The register file, the packet engine, the FIFOs, the transmit
 FIFO and the output framing are not reset by the command either, and the residual
 sequence number runs on. A command decoded during the reset or the clear of an
 earlier one, or during the clear after a chip reset, starts the reset and the
-clear again. ``CONTROL.CANCEL_RESET`` reads 1 from the cycle in which the command
-takes effect until the last clear has ended. In ``test_mode`` the command is
-ignored.
+clear again. ``CONTROL.CANCEL_RESET`` reads 1 from D+2 until the cycle after the
+last clear has ended. In ``test_mode`` the command is ignored.
 
 In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` acts on every
 register at once. The release in each domain is then the rise of ``rst_n``
-itself, and the first input byte taken is the one at the first rising
-``host_clk`` edge after the pin rises.
+itself, the first input byte taken is the one at the first rising ``host_clk``
+edge after the pin rises, and a strobe is seen from the first ``core_clk`` edge.

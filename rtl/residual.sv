@@ -33,6 +33,8 @@ module residual #(
   output logic [31:0] dc1
 );
 
+  localparam logic [6:0] IDLE_DELAY = 7'd89;
+
   logic [15:0] sample0;
   logic [15:0] sample1;
   logic dc_en_q;
@@ -55,6 +57,10 @@ module residual #(
   logic [1:0] dc_sign [2];
   logic signed [32:0] dc_sum [2];
   logic [31:0] dc [2];
+  logic idle_wait;
+  logic [6:0] idle_count;
+  logic idle_empty;
+  logic idle_due;
 
   // Samples, each held from its own AFE's strobe
   always_ff @(posedge clk) begin
@@ -157,19 +163,42 @@ module residual #(
     end
   end
 
-  // Residual packet fields. The packet of a tick in a canceler reset is made
-  // too, so its valid flag is on the chip reset.
+  // Give the packet of a tick without a pass in the cycle in which a pass gives
+  // its own, 90 cycles after the tick. Residual packets then stay a tick apart,
+  // as the output FIFO's room for one residual packet beside a reply assumes.
+  // These flops and the packet's valid flag are on the chip reset, so a tick in
+  // a canceler reset still gives its packet.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      idle_wait <= 1'b0;
+      idle_count <= 7'd0;
+      idle_empty <= 1'b0;
+    end else if (idle_tick) begin
+      idle_wait <= 1'b1;
+      idle_count <= 7'd1;
+      idle_empty <= tx_empty;
+    end else if (idle_wait) begin
+      idle_count <= idle_count + 7'd1;
+      if (idle_due) begin
+        idle_wait <= 1'b0;
+      end
+    end
+  end
+
+  assign idle_due = idle_wait && idle_count == IDLE_DELAY;
+
+  // Residual packet fields
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= idle_tick || (residual_valid && residual_pair);
+      res_valid <= idle_due || (residual_valid && residual_pair);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (idle_tick) begin
-      res_flags <= {6'd0, tx_empty, 1'b0};
+    if (idle_due) begin
+      res_flags <= {6'd0, idle_empty, 1'b0};
       res_e0 <= 16'd0;
       res_e1 <= 16'd0;
     end else if (residual_valid && residual_pair) begin

@@ -20,7 +20,7 @@ module host_packet_tb;
   logic [15:0] reg_wdata;
   logic reg_wen;
   logic [15:0] reg_rdata;
-  logic cancel_reset_req = 1'b0;
+  logic cancel_pending = 1'b0;
   logic ev_packet_error;
   logic ev_in_overflow;
   logic coef_valid;
@@ -56,7 +56,7 @@ module host_packet_tb;
     .reg_wdata(reg_wdata),
     .reg_wen(reg_wen),
     .reg_rdata(reg_rdata),
-    .cancel_reset_req(cancel_reset_req),
+    .cancel_pending(cancel_pending),
     .ev_packet_error(ev_packet_error),
     .ev_in_overflow(ev_in_overflow),
     .coef_valid(coef_valid),
@@ -443,17 +443,17 @@ module host_packet_tb;
     wait_idle(500);
     check_step("queue full");
 
-    // The canceler reset request stops decoding
+    // The pending canceler reset stops decoding
     $display("host_packet_tb: canceler reset hold");
-    cancel_reset_req = 1'b1;
+    cancel_pending = 1'b1;
     symbols_before = seen_symbols;
     send_symbols(8'h09, 8'h0A);
     repeat (60) @(posedge core_clk);
     if (seen_symbols != symbols_before) begin
-      $display("ERROR decoded while the canceler reset was requested");
+      $display("ERROR decoded while the canceler reset was pending");
       errors++;
     end
-    cancel_reset_req = 1'b0;
+    cancel_pending = 1'b0;
     wait_idle(500);
     check_step("canceler reset hold");
 

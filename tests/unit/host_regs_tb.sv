@@ -10,11 +10,14 @@ module host_regs_tb;
   logic [7:0] reg_addr = '0;
   logic [15:0] reg_wdata = '0;
   logic reg_wen = 1'b0;
+  logic reg_ren = 1'b0;
   logic [15:0] reg_rdata;
-  logic cancel_reset_req;
-  logic cancel_reset_done = 1'b0;
+  logic cancel_pending;
+  logic cancel_start = 1'b0;
+  logic reset_running = 1'b0;
+  logic cancel_hold;
   logic clear_busy = 1'b1;
-  logic pass_busy = 1'b0;
+  logic pass_running = 1'b0;
   logic [4:0] tx_level = '0;
   logic pass_done = 1'b0;
   logic [7:0] pass_cycles = '0;
@@ -34,6 +37,9 @@ module host_regs_tb;
 
   always #3.759 core_clk = ~core_clk;
 
+  // Hold as reset_ctrl makes it
+  assign cancel_hold = cancel_pending || reset_running;
+
   reg_file #(
     .LANES(8)
   ) dut (
@@ -43,11 +49,13 @@ module host_regs_tb;
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_wen(reg_wen),
+    .reg_ren(reg_ren),
     .reg_rdata(reg_rdata),
-    .cancel_reset_req(cancel_reset_req),
-    .cancel_reset_done(cancel_reset_done),
+    .cancel_pending(cancel_pending),
+    .cancel_start(cancel_start),
+    .cancel_hold(cancel_hold),
     .clear_busy(clear_busy),
-    .pass_busy(pass_busy),
+    .pass_running(pass_running),
     .tx_level(tx_level),
     .pass_done(pass_done),
     .pass_cycles(pass_cycles),
@@ -83,6 +91,14 @@ module host_regs_tb;
     reg_wen = 1'b0;
   endtask
 
+  // Read with the strobe that captures a DC offset's low half
+  task automatic read_strobe(input logic [7:0] address);
+    reg_addr = address;
+    reg_ren = 1'b1;
+    tick();
+    reg_ren = 1'b0;
+  endtask
+
   task automatic expect_read(input logic [7:0] address, input logic [15:0] value, input string what);
     reg_addr = address;
     #1;
@@ -110,16 +126,24 @@ module host_regs_tb;
     for (int address = 4; address <= 15; address++) begin
       expect_read(8'(address), 16'h0000, "reset");
     end
+    expect_read(8'h11, 16'h0000, "DC0_LO before a DC0_HI read");
+    expect_read(8'h13, 16'h0000, "DC1_LO before a DC1_HI read");
     expect_read(8'h10, 16'h89AB, "DC0_HI");
-    expect_read(8'h11, 16'hCDEF, "DC0_LO");
+    read_strobe(8'h10);
+    dc0 = 32'h89AC_0001;
+    expect_read(8'h11, 16'hCDEF, "DC0_LO captured by DC0_HI");
+    expect_read(8'h13, 16'h0000, "DC1_LO after a DC0_HI read");
     expect_read(8'h12, 16'h0123, "DC1_HI");
-    expect_read(8'h13, 16'h4567, "DC1_LO");
+    read_strobe(8'h12);
+    read_strobe(8'h11);
+    expect_read(8'h13, 16'h4567, "DC1_LO captured by DC1_HI");
+    expect_read(8'h11, 16'hCDEF, "DC0_LO after other reads");
 
     $display("host_regs_tb: read and write");
     write(8'h01, 16'hFFFF);
     expect_read(8'h01, 16'h0103, "CONTROL");
-    if (!adapt_en || !dc_en || !cancel_reset_req) begin
-      $display("ERROR CONTROL outputs %0d %0d %0d", adapt_en, dc_en, cancel_reset_req);
+    if (!adapt_en || !dc_en || !cancel_pending) begin
+      $display("ERROR CONTROL outputs %0d %0d %0d", adapt_en, dc_en, cancel_pending);
       errors++;
     end
     write(8'h02, 16'hA5C3);
@@ -136,20 +160,35 @@ module host_regs_tb;
     expect_read(8'h0E, 16'h0000, "unlisted");
     expect_read(8'hFF, 16'h0000, "unlisted");
     clear_busy = 1'b0;
-    pass_busy = 1'b1;
+    pass_running = 1'b1;
     tx_level = 5'd16;
     expect_read(8'h03, 16'h1002, "STATUS");
 
     $display("host_regs_tb: canceler reset command");
     write(8'h01, 16'h0003);
-    if (!cancel_reset_req) begin
+    if (!cancel_pending) begin
       $display("ERROR a write of 0 cleared CANCEL_RESET");
       errors++;
     end
-    cancel_reset_done = 1'b1;
+    reset_running = 1'b1;
+    cancel_start = 1'b1;
     tick();
-    cancel_reset_done = 1'b0;
+    cancel_start = 1'b0;
+    if (cancel_pending) begin
+      $display("ERROR the command stayed pending after its start");
+      errors++;
+    end
+    expect_read(8'h01, 16'h0103, "CONTROL in the clear");
+    reset_running = 1'b0;
     expect_read(8'h01, 16'h0003, "CONTROL after done");
+    write(8'h01, 16'h0100);
+    cancel_start = 1'b1;
+    tick();
+    cancel_start = 1'b0;
+    if (cancel_pending) begin
+      $display("ERROR a start in the cycle after the command's write left it pending");
+      errors++;
+    end
     test_mode = 1'b1;
     write(8'h01, 16'h0100);
     expect_read(8'h01, 16'h0000, "CONTROL in test mode");

@@ -11,9 +11,12 @@ module host_stream_tb;
   logic core_rst_n;
   logic host_rst_n;
   logic cancel_rst_n;
-  logic cancel_reset_done;
-  logic cancel_reset_req = 1'b0;
-  logic pass_busy = 1'b0;
+  logic cancel_start;
+  logic cancel_hold;
+  logic strobe_enable;
+  logic cancel_pending = 1'b0;
+  logic pass_running = 1'b0;
+  logic host_write_pending = 1'b0;
   logic clear_busy = 1'b0;
   logic coef_queue_empty = 1'b1;
 
@@ -30,7 +33,6 @@ module host_stream_tb;
   logic [7:0] res_flags = '0;
   logic [15:0] res_e0 = '0;
   logic [15:0] res_e1 = '0;
-  logic res_busy;
   logic ev_out_overflow;
   logic reply_valid = 1'b0;
   logic reply_long = 1'b0;
@@ -52,15 +54,17 @@ module host_stream_tb;
     .host_clk(host_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .cancel_reset_req(cancel_reset_req),
-    .pass_busy(pass_busy),
-    .res_busy(res_busy),
+    .cancel_pending(cancel_pending),
+    .pass_running(pass_running),
+    .host_write_pending(host_write_pending),
     .coef_queue_empty(coef_queue_empty),
     .clear_busy(clear_busy),
     .core_rst_n(core_rst_n),
     .host_rst_n(host_rst_n),
     .cancel_rst_n(cancel_rst_n),
-    .cancel_reset_done(cancel_reset_done)
+    .cancel_start(cancel_start),
+    .cancel_hold(cancel_hold),
+    .strobe_enable(strobe_enable)
   );
 
   host_rx u_host_rx (
@@ -85,7 +89,6 @@ module host_stream_tb;
     .res_flags(res_flags),
     .res_e0(res_e0),
     .res_e1(res_e1),
-    .res_busy(res_busy),
     .ev_out_overflow(ev_out_overflow),
     .reply_valid(reply_valid),
     .reply_long(reply_long),
@@ -288,15 +291,21 @@ module host_stream_tb;
 
   // Canceler reset timing
   int cancel_low_cycles = 0;
-  int cancel_pulses = 0;
-  int busy_cycles = 0;
+  int cancel_starts = 0;
 
   always @(posedge core_clk) begin
     if (core_rst_n && !cancel_rst_n && !test_mode) begin
       cancel_low_cycles++;
     end
-    if (cancel_reset_done) begin
-      cancel_pulses++;
+    if (cancel_start) begin
+      cancel_starts++;
+    end
+  end
+
+  // Clear the pending command as the register file does
+  always @(posedge core_clk) begin
+    if (cancel_start) begin
+      cancel_pending <= 1'b0;
     end
   end
 
@@ -399,55 +408,75 @@ module host_stream_tb;
 
     $display("host_stream_tb: canceler reset");
     cancel_low_cycles = 0;
-    pass_busy = 1'b1;
-    cancel_reset_req = 1'b1;
+    cancel_starts = 0;
+    pass_running = 1'b1;
+    cancel_pending = 1'b1;
     run_core(20);
-    if (cancel_low_cycles != 0) begin
-      $display("ERROR canceler reset while a pass was running");
+    if (cancel_low_cycles != 0 || !cancel_hold) begin
+      $display("ERROR canceler reset while a pass was running, or no hold");
       errors++;
     end
-    pass_busy = 1'b0;
+    pass_running = 1'b0;
     coef_queue_empty = 1'b0;
     run_core(20);
     if (cancel_low_cycles != 0) begin
       $display("ERROR canceler reset with queued writes");
       errors++;
     end
+    coef_queue_empty = 1'b1;
+    host_write_pending = 1'b1;
+    run_core(5);
+    if (cancel_low_cycles != 0) begin
+      $display("ERROR canceler reset before a host write reached its bank");
+      errors++;
+    end
+
+    // Start with a residual packet on its way, which must still be written
     residual_gap = 200;
     residual_wait = 0;
     run_core(2);
     residual_gap = 0;
-    coef_queue_empty = 1'b1;
-    busy_cycles = 0;
-    while (cancel_rst_n) begin
-      busy_cycles += int'(res_busy);
-      run_core(1);
-    end
-    if (res_busy || busy_cycles < 7) begin
-      $display("ERROR canceler reset after %0d cycles with a residual packet busy", busy_cycles);
+    host_write_pending = 1'b0;
+    run_core(4);
+    if (cancel_starts != 1 || cancel_low_cycles != 2 || cancel_pending) begin
+      $display("ERROR %0d starts, reset low for %0d cycles", cancel_starts, cancel_low_cycles);
       errors++;
     end
-    run_core(4);
     clear_busy = 1'b1;
-    run_core(80);
-    clear_busy = 1'b0;
-    while (!cancel_reset_done) begin
-      run_core(1);
+    run_core(40);
+
+    // Start again from a command in the clear
+    cancel_pending = 1'b1;
+    run_core(4);
+    if (cancel_starts != 2 || cancel_low_cycles != 4 || !cancel_hold) begin
+      $display("ERROR command in the clear: %0d starts, reset low for %0d cycles", cancel_starts, cancel_low_cycles);
+      errors++;
     end
-    cancel_reset_req = 1'b0;
+    run_core(80);
+    if (!cancel_hold) begin
+      $display("ERROR hold dropped during the clear");
+      errors++;
+    end
+    clear_busy = 1'b0;
+    run_core(2);
+    if (cancel_hold) begin
+      $display("ERROR hold still high after the clear");
+      errors++;
+    end
     run_core(20);
-    if (cancel_low_cycles != 2 || cancel_pulses != 1) begin
-      $display("ERROR canceler reset low for %0d cycles, %0d done pulses", cancel_low_cycles, cancel_pulses);
+    if (cancel_low_cycles != 4 || cancel_starts != 2) begin
+      $display("ERROR canceler reset low for %0d cycles, %0d starts", cancel_low_cycles, cancel_starts);
       errors++;
     end
     test_mode = 1'b1;
-    cancel_reset_req = 1'b1;
+    run_core(2);
+    cancel_pending = 1'b1;
     run_core(20);
-    if (!cancel_rst_n) begin
-      $display("ERROR canceler reset in test mode");
+    if (!cancel_rst_n || !strobe_enable) begin
+      $display("ERROR canceler reset in test mode, or strobes blocked");
       errors++;
     end
-    cancel_reset_req = 1'b0;
+    cancel_pending = 1'b0;
     test_mode = 1'b0;
     settle("canceler reset");
 
