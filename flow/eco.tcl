@@ -5,8 +5,9 @@
 # capacitance 12% up at the slow corner and 12% down at the fast one) to time
 # the layout before and after. The whole design is routed again, and slew and
 # capacitance, setup and then hold are repaired on the new global routes.
-# Incremental routing of the changed nets stopped on the detailed router's
-# misreading of its own wires (DRT-1010) and then on nets without guides.
+# The session extracts parasitics before it repairs, and the extraction
+# rewrites every wire of the block in memory, so the repair routes the whole
+# design again rather than the changed nets alone.
 # The repaired placement goes on to flow/eco_shift.tcl, which also repairs
 # hold in scan shift and routes in detail.
 

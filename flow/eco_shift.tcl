@@ -8,9 +8,7 @@
 # miss of about 25 ps at the fast corner on a FIFO word read across the
 # clocks. This session times the layout with the scan shift constraints on
 # fresh global routes, repairs hold where it misses, and then routes the whole
-# design in detail. The detailed router cannot read back the wires of an
-# earlier detailed route (DRT-1010, non-orthogonal wires at the bank edges),
-# so an incremental route of only the changed nets is not possible.
+# design in detail, since flow/eco.tcl left every net unrouted.
 # A path that misses hold only in shift is a scan link or a crossing. Neither
 # is near its setup bound in the functional mode (a crossing is bounded to one
 # core_clk period), so the few delay cells added cannot break setup there.
