@@ -426,7 +426,12 @@ time, so it never holds a view of an earlier database.
      - Timing of the netlist at any corner
    * - ``afe/afe_line.lef``, ``afe/afe_line_<corner>.lib``,
        ``afe/afe_channel_pkg.sv``, ``afe/afe_line_model.sv``
-     - The AFE views and behavioural model of the sign-off
+     - The AFE views and behavioural model of the sign-off. The model
+       converts at each rising edge of ``sample_clk`` and raises ``rx_strobe``
+       for one cycle 0.2 ns after the third rising edge of ``clk`` later than
+       it, so the chip captures the strobe at the fourth. ``rx_sample`` then
+       holds the sample of the line at the ``sample_clk`` edge, from the codes
+       that both AFEs had received before it.
      - Placement and simulation of the AFE
    * - ``afe/afe_pins_<corner>.rpt``
      - AFE pin report at each corner

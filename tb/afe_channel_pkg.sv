@@ -16,12 +16,19 @@ package afe_channel_pkg;
   int offset [2];
   int noise [2][$];
 
-  // Converter timebase, the clock that sample_clk carries on the chip
+  // Converter timebase inside the models, for runs that leave sample_clk low
   bit conv_on;
   longint conv_start_ps;
   longint conv_period_ps;
   int conv_limit;
   int conv_epoch;
+
+  // Converter clock that the bench top drives on sample_clk
+  bit sample_clk_on;
+  longint sample_clk_start_ps;
+  longint sample_clk_period_ps;
+  int sample_clk_limit;
+  int sample_clk_epoch;
 
   // Early strobe hook: the strobe after strobe number early_after comes early_gap cycles after it
   int early_after;
@@ -83,6 +90,11 @@ package afe_channel_pkg;
     conv_period_ps = 0;
     conv_limit = -1;
     conv_epoch++;
+    sample_clk_on = 0;
+    sample_clk_start_ps = 0;
+    sample_clk_period_ps = 0;
+    sample_clk_limit = -1;
+    sample_clk_epoch++;
     early_after = -1;
     early_gap = 0;
     reset_count++;
@@ -123,9 +135,11 @@ package afe_channel_pkg;
     conv_on = 1;
   endfunction
 
+  // Stop the timebase and sample_clk
   function automatic void stop_conversions();
     conv_on = 0;
     conv_epoch++;
+    stop_sample_clk();
   endfunction
 
   // Time of conversion number index of the running timebase
@@ -133,16 +147,36 @@ package afe_channel_pkg;
     return conv_start_ps + longint'(index) * conv_period_ps;
   endfunction
 
+  // Drive sample_clk with a rising edge at start_ps, then every period_ps, count of them (-1 for no end)
+  function automatic void start_sample_clk(longint start_ps, longint period_ps, int count);
+    sample_clk_start_ps = start_ps;
+    sample_clk_period_ps = period_ps;
+    sample_clk_limit = count;
+    sample_clk_epoch++;
+    sample_clk_on = 1;
+  endfunction
+
+  function automatic void stop_sample_clk();
+    sample_clk_on = 0;
+    sample_clk_epoch++;
+  endfunction
+
+  // Time of rising edge number index of sample_clk
+  function automatic longint sample_clk_edge_ps(int index);
+    return sample_clk_start_ps + longint'(index) * sample_clk_period_ps;
+  endfunction
+
   // Sample of one pair from the codes it and the other pair have received
   function automatic int channel_sample(int pair);
+    return sample_after(pair, code_log[pair].size(), code_log[1 - pair].size());
+  endfunction
+
+  // Sample of one pair after its first sent codes and the other pair's first other_sent
+  function automatic int sample_after(int pair, int sent, int other_sent);
     int other;
-    int sent;
-    int other_sent;
     longint sum;
     longint value;
     other = 1 - pair;
-    sent = code_log[pair].size();
-    other_sent = code_log[other].size();
     sum = 0;
     for (int k = 0; k < ECHO_TAPS; k++)
       if (sent - 1 - k >= 0)

@@ -20,6 +20,7 @@ module afe_line (
 
   // Converter side
   bit conversion_toggle;
+  bit clock_toggle;
   int held_sample;
   int forced_requests;
 
@@ -39,6 +40,7 @@ module afe_line (
 
   initial begin
     conversion_toggle = 0;
+    clock_toggle = 0;
     held_sample = 0;
     forced_requests = 0;
     toggle_sync = 3'b000;
@@ -52,8 +54,24 @@ module afe_line (
     pair = afe_channel_pkg::register_afe($sformatf("%m"));
   end
 
-  // Converter timebase. It runs from the package rather than from sample_clk,
-  // because the analog pad passes no logic in gate-level runs.
+  // Take the sample, or hand it to an early strobe
+  function automatic bit convert();
+    held_sample = afe_channel_pkg::channel_sample(pair);
+    if (afe_channel_pkg::early_after >= 0 && afe_channel_pkg::early_after == strobes) begin
+      forced_requests++;
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Convert at each rising edge of sample_clk. The toggle is written
+  // nonblocking so that a clk edge in the same time step samples the old
+  // value, and both models then strobe in the same cycle.
+  always @(posedge sample_clk)
+    if (convert())
+      clock_toggle <= !clock_toggle;
+
+  // Bench timebase, converting without sample_clk
   initial begin : timebase
     int epoch;
     int index;
@@ -82,11 +100,7 @@ module afe_line (
           continue;
         end
 
-        // Take the sample, or hand it to an early strobe
-        held_sample = afe_channel_pkg::channel_sample(pair);
-        if (afe_channel_pkg::early_after >= 0 && afe_channel_pkg::early_after == strobes)
-          forced_requests++;
-        else
+        if (convert())
           conversion_toggle = !conversion_toggle;
         index++;
       end
@@ -99,7 +113,7 @@ module afe_line (
     bit forced;
     if (resets_seen != afe_channel_pkg::reset_count) begin
       resets_seen = afe_channel_pkg::reset_count;
-      toggle_sync = {3{conversion_toggle}};
+      toggle_sync = {3{conversion_toggle ^ clock_toggle}};
       forced_served = forced_requests;
       strobes = 0;
       cycles_since_strobe = 0;
@@ -119,7 +133,7 @@ module afe_line (
       forced = 1;
       forced_served++;
     end
-    toggle_sync = {toggle_sync[1:0], conversion_toggle};
+    toggle_sync = {toggle_sync[1:0], conversion_toggle ^ clock_toggle};
 
     if (fire) begin
       sample_q = held_sample[15:0];

@@ -35,7 +35,8 @@ module shdsl_ec_tb;
   wire ref1_hi;
   wire ref1_lo;
   wire ref1_cm;
-  logic sample_clk;
+  wire sample_clk;
+  logic sample_clk_drive;
   real core_ns;
 
   shdsl_ec_chip dut (
@@ -66,13 +67,59 @@ module shdsl_ec_tb;
     .sample_clk(sample_clk)
   );
 
-  // Static pins. The AFE models run the converters themselves, so sample_clk stays low.
+  // Static pins
   initial begin
     rst_n = 1'b0;
     scan_in = 4'h0;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    sample_clk = 1'b0;
+  end
+
+  // Converter clock, low unless a run starts it. The inout pin is driven
+  // through a net, because Verilator 5.046 passed only the first change of a
+  // variable connected to it straight.
+  assign sample_clk = sample_clk_drive;
+
+  initial begin : converter_clock
+    int epoch;
+    int index;
+    longint due;
+    longint now;
+    realtime now_ns;
+    sample_clk_drive = 1'b0;
+    forever begin
+      if (!afe_channel_pkg::sample_clk_on) begin
+        #50;
+        continue;
+      end
+      epoch = afe_channel_pkg::sample_clk_epoch;
+      index = 0;
+      while (afe_channel_pkg::sample_clk_on && afe_channel_pkg::sample_clk_epoch == epoch) begin
+        if (afe_channel_pkg::sample_clk_limit >= 0 && index >= afe_channel_pkg::sample_clk_limit) begin
+          #50;
+          continue;
+        end
+
+        // Read the time through a variable, because afe_channel_pkg::now_ps()
+        // gives whole ns in Verilator 5.046 and the edges need picoseconds.
+        due = afe_channel_pkg::sample_clk_edge_ps(index);
+        now_ns = $realtime;
+        now = longint'(now_ns * 1000.0);
+        if (due > now) begin
+          if (due - now > 50000)
+            #50;
+          else
+            #((due - now) / 1000.0);
+          continue;
+        end
+
+        // Drive one period, high for the first half
+        sample_clk_drive = 1'b1;
+        #(afe_channel_pkg::sample_clk_period_ps / 2000.0);
+        sample_clk_drive = 1'b0;
+        index++;
+      end
+    end
   end
 
   // Core clock at the period given to the run
