@@ -57,14 +57,14 @@
       "+test=workload",
       "+test=gap93",
       "+test=gap92",
-      "+test=noadapt",
+      "+test=noadapt,sample_clk",
       "+test=preload",
       "+test=preload_adapt",
       "+test=idle,dc_read +verilator+rand+reset+2 +verilator+seed+11",
       "+test=fifo",
       "+test=rates",
       "+test=window",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets,cancel +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },

@@ -342,7 +342,7 @@ package shdsl_ec_bench_pkg;
         if (packet_bytes[0] != 8'h83 || packet_bytes[1] != request.word || packet_bytes[2] != request.lane)
           fail($sformatf("reply %02h %02h %02h does not answer COEF_READ %0d lane %0d", packet_bytes[0], packet_bytes[1], packet_bytes[2], request.word, request.lane));
         reply_coef[request.id] = value;
-        if (request.word < 80)
+        if (request.word < 80 && !unmodelled_reads.exists(request.id))
           coef_reads.push_back('{tap: request.word * 8 + request.lane, value: value, pin_ps: packet_pin_ps[request.id],
                                  latest_ps: (packet_pin_ps[request.id] > last_reply_ps ? packet_pin_ps[request.id] : last_reply_ps) + ACCESS_LATENCY_PS,
                                  id: request.id});
@@ -353,6 +353,8 @@ package shdsl_ec_bench_pkg;
         end
       end
       last_reply_ps = packet_first_ps;
+      reply_queued[request.id] = packet_first_ps <= output_free_ps;
+      reply_behind_ps[request.id] = output_last_ps;
       reply_ps[request.id] = packet_first_ps;
       reply_seen[request.id] = 1;
       check_coef_reads(0);
@@ -376,6 +378,79 @@ package shdsl_ec_bench_pkg;
     static int sent_codes [$];
     static logic [39:0] expected_mem [CASE_MAX];
     static logic [9:0] codes_mem [CASE_MAX];
+
+    // Canceler reset under way, from the first command of a burst to the last.
+    // Bounds in core cycles from a command's last byte at the pin, with the
+    // packet engine idle. The decode D comes 7.6 to 8.6 cycles after the pin
+    // (measured on the RTL), and Interface, Resets gives the rest: the command
+    // takes effect in D+2, the reset starts in S at most D+102, and a tick in
+    // S+84 or later, a strobe in S+83, starts a pass. The longest stall of a
+    // COEF_READ right behind the command is about 280 cycles.
+    localparam int DECODE_CYCLES = 9;
+    localparam int EFFECT_CYCLES = DECODE_CYCLES + 2;
+    localparam int START_CYCLES = 102;
+    localparam int FIRST_PASS_CYCLES = 7 + 2 + 83;
+    localparam int HOLD_CYCLES = DECODE_CYCLES + START_CYCLES + 82;
+    localparam int STALL_CYCLES = 280;
+    localparam int JITTER_CYCLES = 4;
+
+    static int cancel_first;
+    static int cancel_last;
+    static int cancel_control;
+    static int cancel_step;
+    static bit cancel_known;
+    static bit cancel_zero;
+    static bit values_known;
+    static int held_ticks;
+    static int held_symbols;
+    static int zero_residuals;
+    static bit unmodelled_reads [int];
+    static bit reply_queued [int];
+    static longint reply_behind_ps [int];
+    static longint output_free_ps;
+    static longint output_last_ps;
+
+    // Judge a tick against the canceler reset under way, and clear the model at
+    // the first pass after the clear. Returns 1 when the model takes the pass.
+    static function bit cancel_tick(int seq, longint tick_ps, int flags);
+      longint first_ps;
+      longint last_ps;
+      longint never;
+      never = 64'h7FFF_FFFF_FFFF_FFFF;
+      first_ps = packet_pin_ps.exists(cancel_first) ? packet_pin_ps[cancel_first] : never;
+      last_ps = packet_pin_ps.exists(cancel_last) ? packet_pin_ps[cancel_last] : never;
+      if (!flags[0]) begin
+        if (tick_ps < first_ps) begin
+          if (expect_pass)
+            fail($sformatf("RESIDUAL %0d has no PASS, its tick came before the canceler reset command", seq));
+          return 0;
+        end
+        if (last_ps != never && tick_ps > last_ps + HOLD_CYCLES * core_ps)
+          fail($sformatf("RESIDUAL %0d has no PASS, its tick came %0d core cycles after the canceler reset command, over %0d",
+                         seq, (tick_ps - last_ps) / core_ps, HOLD_CYCLES));
+        held_ticks++;
+        if (!flags[1])
+          held_symbols++;
+        return 0;
+      end
+      if (last_ps != never && tick_ps >= last_ps + FIRST_PASS_CYCLES * core_ps) begin
+        $display("RESIDUAL %0d: first pass after the canceler reset, its tick %0d core cycles after the command", seq,
+                 (tick_ps - last_ps) / core_ps);
+        canceler_model_pkg::cancel_reset(cancel_last);
+        canceler_model_pkg::set_control(cancel_control);
+        if (cancel_step >= 0)
+          canceler_model_pkg::set_step(cancel_step);
+        values_known = cancel_known;
+        zero_estimate_next = cancel_zero;
+        cancel_first = 0;
+        cancel_last = 0;
+        return 1;
+      end
+      if (first_ps != never && tick_ps > first_ps + EFFECT_CYCLES * core_ps)
+        fail($sformatf("RESIDUAL %0d has PASS, its tick came %0d core cycles after the canceler reset command", seq,
+                       (tick_ps - first_ps) / core_ps));
+      return 1;
+    endfunction
 
     // Index of the next tick in the strobe log, forced strobes skipped
     static function int tick_after(int index);
@@ -448,11 +523,19 @@ package shdsl_ec_bench_pkg;
         if (c0 != afe_channel_pkg::IDLE_CODE || c1 != afe_channel_pkg::IDLE_CODE)
           fail($sformatf("IDLE tick sent codes %0d and %0d, expected the idle code 16", c0, c1));
       end
-      if (!flags[0]) begin
+      if (flags[5:4] == 2'b11)
+        zero_residuals++;
+      if (cancel_last > 0) begin
+        if (!cancel_tick(seq, tick_ps, flags))
+          return;
+      end
+      else if (!flags[0]) begin
         if (expect_pass)
           fail($sformatf("RESIDUAL %0d has no PASS", seq));
         return;
       end
+      if (!values_known)
+        return;
 
       // Place waiting coefficient writes against this pass
       canceler_model_pkg::write_range(tick_ps, lowest, highest);
@@ -615,6 +698,9 @@ package shdsl_ec_bench_pkg;
       canceler_model_pkg::chip_reset();
       scratch.delete();
       model_on = 0;
+      cancel_first = 0;
+      cancel_last = 0;
+      values_known = 1;
     endtask
 
     // Release between host edges, then wait for the release in the host domain
@@ -1004,7 +1090,7 @@ package shdsl_ec_bench_pkg;
     endtask
 
     // Channel of the workload case with random symbols
-    static task start_traffic(int control, int step, int ahead = 4);
+    static task start_traffic(int control, int step, int ahead = 4, longint period_ps = FULL_RATE_PS);
       if (afe_channel_pkg::shift == 0)
         load_case("workload");
       case_active = 0;
@@ -1016,7 +1102,7 @@ package shdsl_ec_bench_pkg;
       sent_codes.delete();
       traffic_code_base = afe_channel_pkg::code_log[0].size();
       start_pacing(ahead, 1 << 30, 1);
-      start_conversions(FULL_RATE_PS, -1);
+      start_conversions(period_ps, -1);
     endtask
 
     static task run_idle();
@@ -1466,62 +1552,205 @@ package shdsl_ec_bench_pkg;
       check_coef_reads(0);
     endtask
 
-    // Canceler reset with the next tick held back, the command followed by more packets
-    static task cancel_reset(string label, int control, longint delay_ps, bit zero_sample);
-      int command;
-      int earlier;
+    // Canceler reset helpers
+
+    // Stage a REG_WRITE that the model takes later, at the clear of a canceler reset
+    static function int stage_reg_write(int address, int data);
+      stage(8'h02);
+      stage(address);
+      stage(data >> 8);
+      stage(data);
+      return queue_staged();
+    endfunction
+
+    // Canceler reset command with control bits, and the STEP value for the model
+    // at the clear. Without known the residuals go unchecked until the next clear.
+    static function int cancel_command(int control, int step = -1, bit known = 1, bit zero = 0);
+      int id;
+      id = stage_reg_write(REG_CONTROL, control | 16'h0100);
+      if (cancel_last == 0)
+        cancel_first = id;
+      cancel_last = id;
+      cancel_control = control;
+      cancel_step = step;
+      cancel_known = known;
+      cancel_zero = zero;
+      return id;
+    endfunction
+
+    static task wait_residuals(int count);
+      int target;
+      int waited;
+      target = residuals_total + count;
+      waited = 0;
+      while (residuals_total < target && rst_level && waited < (count + 20) * 60) begin
+        @(host_edge);
+        waited++;
+      end
+      if (residuals_total < target && rst_level)
+        fail($sformatf("only %0d of %0d RESIDUAL packets came", residuals_total - (target - count), count));
+    endtask
+
+    // Poll CONTROL until the command bit falls
+    static task wait_control(string label, int control);
       int data;
       int tries;
-      int after_read;
-      int earlier_read;
-      longint tick_ps;
-      longint after_value;
-      longint residual_ps;
-      wait_strobe();
-      tick_ps = afe_channel_pkg::strobe_ps[0][afe_channel_pkg::strobe_ps[0].size() - 1];
-      afe_channel_pkg::stop_conversions();
-      stage_at(tick_ps + delay_ps, 11);
-      earlier = coef_write(6, 1, 64'sh0600_0001);
-      stage(8'h02);
-      stage(REG_CONTROL);
-      stage((control | 16'h0100) >> 8);
-      stage(control);
-      command = queue_staged();
-      after_value = 64'sh0700_0002 + $urandom_range(255);
-      void'(coef_write(7, 2, after_value));
-      after_read = coef_read_request(7, 2);
-      earlier_read = coef_read_request(6, 1);
-
-      // Poll until the command bit falls, then access at once
       tries = 0;
       do begin
         reg_read(REG_CONTROL, data);
         tries++;
-      end while (data[8] && tries < 40);
-      expect_equal({label, ": CONTROL after the canceler reset"}, data, control);
-      residual_ps = residual_first_ps[residual_first_ps.size() - 1];
-      $display("%s: command at the pin %0d ns after the tick, its RESIDUAL packet began %0d ns after the tick", label,
-               (packet_pin_ps[command] - tick_ps) / 1000, (residual_ps - tick_ps) / 1000);
-      canceler_model_pkg::cancel_reset(command);
-      canceler_model_pkg::settle();
-      access_after_reset(label, 8 * 8 + 3, 64'sh0008_0003);
-      canceler_model_pkg::settle();
-      check_coef_reads(1);
+      end while (data[8] && tries < 40 && rst_level);
+      expect_equal({label, ": CONTROL after the clear"}, data, control);
+    endtask
+
+    // Wait for the first pass after the clear, where the model clears
+    static task wait_cancel_done(string label);
+      int waited;
+      waited = 0;
+      while (cancel_last != 0 && rst_level && waited < 2000) begin
+        @(host_edge);
+        waited++;
+      end
+      if (cancel_last != 0) begin
+        fail({label, ": no RESIDUAL packet with PASS after the canceler reset"});
+        canceler_model_pkg::cancel_reset(cancel_last);
+        canceler_model_pkg::set_control(cancel_control);
+        cancel_first = 0;
+        cancel_last = 0;
+      end
+    endtask
+
+    static longint read_latency_ps;
+    static longint coef_latency_ps;
+    static int longest_start;
+    static int queued_starts;
+    static int longest_stall;
+    static int queued_stalls;
+
+    // Pin-to-reply times of lone reads on a quiet line, the base of the stall figures
+    static task measure_latency();
+      int id;
+      longint read_ps [$];
+      longint coef_ps [$];
+      for (int n = 0; n < 8; n++) begin
+        id = reg_read_request(REG_ID);
+        wait_reply(id);
+        if (reply_seen.exists(id))
+          read_ps.push_back(reply_ps[id] - packet_pin_ps[id]);
+        id = coef_read_request(200, n);
+        wait_reply(id);
+        if (reply_seen.exists(id))
+          coef_ps.push_back(reply_ps[id] - packet_pin_ps[id]);
+        host_cycles(n + 1);
+      end
+      read_ps.sort();
+      coef_ps.sort();
+      read_latency_ps = read_ps.size() > 0 ? read_ps[0] : 0;
+      coef_latency_ps = coef_ps.size() > 0 ? coef_ps[0] : 0;
+      $display("lone REG_READ %0d ps and COEF_READ %0d ps from the pin to the reply", read_latency_ps, coef_latency_ps);
+    endtask
+
+    // Judge a stall from a command's last byte at the pin to the reply of a read
+    // right behind it, less the time of a lone read. A reply that left right
+    // behind a RESIDUAL packet was ready at the latest when that packet's seven
+    // bytes were written, one a core cycle, so it is timed from that packet.
+    static task judge_stall(string label, string what, int command, int read_id, longint base_ps, int limit,
+                            inout int longest, inout int queued);
+      int cycles;
+      longint ready_ps;
+      if (!reply_seen.exists(read_id) || !packet_pin_ps.exists(command))
+        return;
+      ready_ps = reply_ps[read_id];
+      if (reply_queued[read_id]) begin
+        queued++;
+        ready_ps = reply_behind_ps[read_id] + 8 * core_ps;
+      end
+      cycles = int'((ready_ps - packet_pin_ps[command] - base_ps) / core_ps);
+      checks++;
+      if (cycles > limit + JITTER_CYCLES)
+        fail($sformatf("%s: %s %0d core cycles after the command, over %0d", label, what, cycles, limit));
+      else
+        $display("check %s: %s %0d core cycles after the command%s: ok", label, what, cycles,
+                 reply_queued[read_id] ? string'(", behind a RESIDUAL packet") : string'(""));
+      if (cycles > longest)
+        longest = cycles;
+    endtask
+
+    // Zero both samples until the first pass after the clear, which then has a
+    // zero residual and sets both ZERO flags
+    static task zero_samples();
+      fork
+        begin
+          while (cancel_last != 0 && rst_level) begin
+            for (int p = 0; p < 2; p++) begin
+              afe_channel_pkg::offset[p] = 0;
+              afe_channel_pkg::offset[p] = -afe_channel_pkg::channel_sample(p);
+            end
+            @(core_edge);
+          end
+          wait_strobe();
+          afe_channel_pkg::offset[0] = 0;
+          afe_channel_pkg::offset[1] = 0;
+        end
+      join_none
+    endtask
+
+    // Every strobe since first_strobe gave one RESIDUAL packet
+    static task check_strobe_residuals(string label, int first_strobe, int first_residual);
+      int forced;
+      forced = 0;
+      for (int i = first_strobe; i < afe_channel_pkg::strobe_ps[0].size(); i++)
+        if (afe_channel_pkg::strobe_forced[0][i])
+          forced++;
+      expect_equal({label, ": RESIDUAL packets for the strobes"}, residuals_total - first_residual,
+                   afe_channel_pkg::strobe_ps[0].size() - first_strobe - forced);
+    endtask
+
+    // Canceler reset delay_ps after a tick with conversions running, the command
+    // between two coefficient writes and followed by reads of both
+    static task cancel_reset(string label, int control, longint delay_ps);
+      int command;
+      int after_read;
+      int earlier_read;
+      int id_read;
+      longint tick_ps;
+      longint after_value;
+      wait_all_replies();
+      wait_strobe();
+      tick_ps = afe_channel_pkg::strobe_ps[0][afe_channel_pkg::strobe_ps[0].size() - 1];
+      stage_at(tick_ps + delay_ps, 11);
+      void'(coef_write(6, 1, 64'sh0600_0001));
+      command = cancel_command(control, -1, 1, 1);
+      after_value = 64'sh0700_0002 + $urandom_range(255);
+      void'(coef_write(7, 2, after_value));
+      after_read = coef_read_request(7, 2);
+      earlier_read = coef_read_request(6, 1);
+      unmodelled_reads[after_read] = 1;
+      unmodelled_reads[earlier_read] = 1;
+      zero_samples();
+      wait_all_replies();
+      if (packet_pin_ps.exists(command))
+        $display("%s: command at the pin %0d ns after the tick", label, (packet_pin_ps[command] - tick_ps) / 1000);
+      judge_stall(label, "COEF_READ reply", command, after_read, coef_latency_ps, STALL_CYCLES, longest_stall, queued_stalls);
+
+      // Both taps are read before the first pass after the clear adapts them
       expect_equal({label, ": coefficient written after the command"}, reply_coef.exists(after_read) ? reply_coef[after_read] : -1, after_value);
       expect_equal({label, ": coefficient written before the command"}, reply_coef.exists(earlier_read) ? reply_coef[earlier_read] : -1, 0);
+      wait_control(label, control);
+      wait_cancel_done(label);
 
-      // A zero sample gives a zero residual, ZERO flags and no sign
-      if (zero_sample)
-        for (int p = 0; p < 2; p++) begin
-          afe_channel_pkg::offset[p] = 0;
-          afe_channel_pkg::offset[p] = -afe_channel_pkg::channel_sample(p);
-        end
-      zero_estimate_next = 1;
-      start_conversions(FULL_RATE_PS, -1);
-      wait_strobe();
-      afe_channel_pkg::offset[0] = 0;
-      afe_channel_pkg::offset[1] = 0;
-      wait_ticks(30);
+      // Access after the clear. The tap is read once the model has placed the
+      // write against a pass, because the model keeps no value between passes.
+      id_read = reg_read_request(REG_ID);
+      void'(coef_write(32, 1, 64'sh0008_0003));
+      wait_all_replies();
+      expect_equal({label, ": ID read after the clear"}, reply_data.exists(id_read) ? reply_data[id_read] : -1, 16'hEC08);
+      for (int waited = 0; canceler_model_pkg::writes.size() > 0 && waited < 400 && rst_level; waited++)
+        @(host_edge);
+      void'(coef_read_request(32, 1));
+      wait_all_replies();
+      check_coef_reads(0);
+      wait_residuals(2);
     endtask
 
     // Chip reset, then the first-cycle access and traffic again
@@ -1546,6 +1775,12 @@ package shdsl_ec_bench_pkg;
       string label;
       int data;
       int seen;
+      int spacing;
+      int first_strobe;
+      int first_residual;
+      int first_zero;
+      int strides [4];
+      longint periods [4];
       longint first_ps;
       chip_reset();
 
@@ -1553,12 +1788,56 @@ package shdsl_ec_bench_pkg;
       reg_read(REG_STATUS, data);
       expect_equal("STATUS.CLEAR right after the reset", data & 1, 1);
       wait_clear();
-      start_traffic(3, 16'h2233);
+      measure_latency();
+      start_traffic(3, 16'h2233, 8);
       wait_ticks(40);
 
-      // Canceler reset in mid-pass, and with a RESIDUAL packet leaving
-      cancel_reset("canceler reset in mid-pass", 3, 30 * core_ps, 0);
-      cancel_reset("canceler reset during a RESIDUAL packet", 3, 800000, 1);
+      // Canceler reset across the symbol period at four rates, conversions running
+      periods = '{FULL_RATE_PS, 110 * core_ps + core_ps / 2, 130 * core_ps + core_ps / 3, 150 * core_ps + core_ps / 4};
+      strides = '{5, 9, 11, 13};
+
+      // Count from the next strobe, with the packets of those already logged still to come
+      first_strobe = afe_channel_pkg::strobe_ps[0].size();
+      first_residual = residuals_total + first_strobe - next_tick;
+      first_zero = zero_residuals;
+      held_ticks = 0;
+      held_symbols = 0;
+      longest_stall = 0;
+      queued_stalls = 0;
+      foreach (periods[r]) begin
+        if (r > 0) begin
+          afe_channel_pkg::stop_conversions();
+          core_cycles(300);
+          resync_model();
+          start_conversions(periods[r], -1);
+          wait_ticks(3);
+        end
+        spacing = int'(periods[r] / core_ps);
+        $display("canceler resets at %0d-cycle strobe spacing", spacing);
+        for (int delay = 0; delay < spacing; delay += strides[r])
+          cancel_reset($sformatf("canceler reset %0d cycles after a tick, %0d-cycle spacing", delay, spacing), 3, delay * core_ps);
+      end
+      stop_ticks();
+      check_strobe_residuals("canceler resets", first_strobe, first_residual);
+      check_traffic_codes();
+      checks++;
+      if (held_symbols == 0)
+        fail($sformatf("no tick in a canceler reset or clear took a symbol (%0d ticks held)", held_ticks));
+      else
+        $display("check %0d of %0d ticks in a canceler reset or clear took a symbol: ok", held_symbols, held_ticks);
+      checks++;
+      if (zero_residuals == first_zero)
+        fail("no residual after a canceler clear set both ZERO flags");
+      else
+        $display("check %0d residuals after a canceler clear set both ZERO flags: ok", zero_residuals - first_zero);
+      $display("longest COEF_READ stall behind a command %0d core cycles, %0d replies queued behind a packet", longest_stall, queued_stalls);
+      check_reg("GAP_ERRORS after the canceler resets", REG_GAP_ERRORS, 0);
+      check_reg("TX_UNDERRUNS after the canceler resets", REG_TX_UNDERRUNS, 0);
+      check_reg("IN_OVERFLOWS after the canceler resets", REG_IN_OVERFLOWS, 0);
+      check_reg("PKT_ERRORS after the canceler resets", REG_PKT_ERRORS, 0);
+      resync_model();
+      start_conversions(FULL_RATE_PS, -1);
+      wait_ticks(3);
 
       // Chip reset in mid-pass
       wait_strobe();
@@ -1659,6 +1938,167 @@ package shdsl_ec_bench_pkg;
       check_reg("CONTROL after test mode", REG_CONTROL, 0);
     endtask
 
+    // Canceler reset run
+
+    static int traffic_step;
+
+    // Canceler reset delay_ps after a tick, with a REG_READ of CONTROL or 64 STEP
+    // writes right behind it. STEP changes under the passes in the second case,
+    // so their residuals are not checked until the next clear.
+    static task cancel_in_traffic(string label, int control, longint delay_ps, bit steps);
+      longint tick_ps;
+      int command;
+      int read_id;
+      int base_step;
+      wait_all_replies();
+      wait_strobe();
+      tick_ps = afe_channel_pkg::strobe_ps[0][afe_channel_pkg::strobe_ps[0].size() - 1];
+      stage_at(tick_ps + delay_ps, 4);
+      if (steps) begin
+        base_step = traffic_step;
+        traffic_step = base_step ^ 16'h0100;
+        command = cancel_command(control, traffic_step, 0, 0);
+        for (int n = 0; n < 64; n++)
+          void'(stage_reg_write(REG_STEP, base_step ^ ((64 - n) << 8)));
+        read_id = reg_read_request(REG_STEP);
+      end
+      else begin
+        command = cancel_command(control, -1, 1, 1);
+        read_id = reg_read_request(REG_CONTROL);
+      end
+      wait_reply(read_id, 40000);
+      if (!reply_seen.exists(read_id))
+        return;
+      if (steps)
+        expect_equal({label, ": STEP after 64 writes behind the command"}, reply_data[read_id], traffic_step);
+      else begin
+        expect_equal({label, ": CONTROL read right behind the command"}, reply_data[read_id], control | 16'h0100);
+        judge_stall(label, "reset start", command, read_id, read_latency_ps, START_CYCLES, longest_start, queued_starts);
+      end
+      wait_control(label, control);
+      wait_cancel_done(label);
+      wait_residuals(2);
+    endtask
+
+    // Sixteen commands back to back at the full input rate, then 25 STEP writes
+    // with no gap. Every command after the first comes in the reset or clear of
+    // the one before.
+    static task command_burst(string label, bit running);
+      int command;
+      for (int n = 0; n < 16; n++)
+        if (running)
+          command = cancel_command(0, 16'h1218, 1, 1);
+        else
+          command = stage_reg_write(REG_CONTROL, 16'h0100);
+      for (int n = 0; n < 25; n++)
+        void'(stage_reg_write(REG_STEP, 16'h1200 + n));
+      $display("%s: 16 canceler reset commands and 25 STEP writes queued back to back", label);
+      while (!input_idle())
+        host_cycles(1);
+      wait_control(label, 0);
+      if (running)
+        wait_cancel_done(label);
+      else begin
+        canceler_model_pkg::cancel_reset(command);
+        canceler_model_pkg::set_control(0);
+        canceler_model_pkg::set_step(16'h1218);
+      end
+      check_reg({label, ": STEP after the burst"}, REG_STEP, 16'h1218);
+      check_reg({label, ": IN_OVERFLOWS"}, REG_IN_OVERFLOWS, 0);
+      check_reg({label, ": PKT_ERRORS"}, REG_PKT_ERRORS, 0);
+    endtask
+
+    // Early strobes 92 cycles after a tick whose pass a canceler reset waits
+    // for. The tick logic is not reset, so each is a gap.
+    static task gaps_across_reset(int count);
+      string label;
+      longint tick_ps;
+      for (int n = 0; n < count; n++) begin
+        label = $sformatf("early strobe with a command %0d cycles after the tick", 10 + n * 12);
+        wait_all_replies();
+        wait_strobe();
+        tick_ps = afe_channel_pkg::strobe_ps[0][afe_channel_pkg::strobe_ps[0].size() - 1];
+        afe_channel_pkg::early_after = afe_channel_pkg::strobe_ps[0].size();
+        afe_channel_pkg::early_gap = 92;
+        stage_at(tick_ps + longint'(10 + n * 12) * core_ps, 4);
+        void'(cancel_command(3, -1, 1, 1));
+        wait_control(label, 3);
+        wait_cancel_done(label);
+        afe_channel_pkg::early_after = -1;
+        wait_residuals(2);
+      end
+      check_reg("GAP_ERRORS after the early strobes", REG_GAP_ERRORS, count);
+      check_reg("IRQ_STATUS after the early strobes", REG_IRQ_STATUS, 16'h0001);
+      reg_write(REG_IRQ_STATUS, 16'h0001);
+    endtask
+
+    static task run_cancel();
+      string label;
+      longint period_ps;
+      int first_strobe;
+      int first_residual;
+      int points;
+      chip_reset();
+      wait_clear();
+      measure_latency();
+
+      // Commands back to back with no ticks
+      command_burst("no ticks", 0);
+
+      // Strobes 93 to 102 cycles apart, the command across the symbol period
+      traffic_step = 16'h2233;
+      held_ticks = 0;
+      held_symbols = 0;
+      longest_start = 0;
+      queued_starts = 0;
+      for (int spacing = 93; spacing <= 102; spacing++) begin
+        period_ps = longint'(spacing) * core_ps + core_ps / 3;
+        first_strobe = afe_channel_pkg::strobe_ps[0].size();
+        first_residual = residuals_total;
+        if (spacing == 93)
+          start_traffic(3, traffic_step, 6, period_ps);
+        else begin
+          resync_model();
+          start_conversions(period_ps, -1);
+        end
+        wait_residuals(3);
+        $display("canceler resets at %0d-cycle strobe spacing", spacing);
+        points = 0;
+        for (int delay = 0; delay < spacing; delay += 7) begin
+          label = $sformatf("%0d-cycle spacing, command %0d cycles after a tick", spacing, delay);
+          cancel_in_traffic(label, 3, delay * core_ps, points % 4 == 3);
+          points++;
+        end
+        stop_ticks();
+        check_strobe_residuals($sformatf("%0d-cycle spacing", spacing), first_strobe, first_residual);
+        check_reg($sformatf("IN_OVERFLOWS after the resets at %0d-cycle spacing", spacing), REG_IN_OVERFLOWS, 0);
+      end
+      check_traffic_codes();
+      checks++;
+      if (held_symbols == 0)
+        fail($sformatf("no tick in a canceler reset or clear took a symbol (%0d ticks held)", held_ticks));
+      else
+        $display("check %0d of %0d ticks in a canceler reset or clear took a symbol: ok", held_symbols, held_ticks);
+      $display("longest reset start %0d core cycles after the command, %0d replies queued behind a packet", longest_start, queued_starts);
+
+      // Early strobes across the reset, then commands back to back with passes running
+      resync_model();
+      start_conversions(FULL_RATE_PS, -1);
+      wait_residuals(5);
+      gaps_across_reset(6);
+      command_burst("passes running", 1);
+      wait_residuals(10);
+      stop_ticks();
+      check_traffic_codes();
+      check_reg("GAP_ERRORS", REG_GAP_ERRORS, 6);
+      check_reg("TX_OVERFLOWS", REG_TX_OVERFLOWS, 0);
+      check_reg("TX_UNDERRUNS", REG_TX_UNDERRUNS, 0);
+      check_reg("IN_OVERFLOWS", REG_IN_OVERFLOWS, 0);
+      check_reg("OUT_OVERFLOWS", REG_OUT_OVERFLOWS, 0);
+      check_reg("PKT_ERRORS", REG_PKT_ERRORS, 0);
+      check_reg("IRQ_STATUS", REG_IRQ_STATUS, 0);
+    endtask
+
     // Minimum-length reset run
 
     localparam longint RESET_MIN_PS = 200000;
@@ -1736,13 +2176,13 @@ package shdsl_ec_bench_pkg;
     endtask
 
     // Reads from the first host cycle after the release
-    static task first_access(string label);
+    static task first_access(string label, int status = 16'h0001, int irq_status = 0);
       int ids [4];
       int addresses [4];
       int wanted [4];
       int data;
       addresses = '{REG_STATUS, REG_PKT_ERRORS, REG_IRQ_STATUS, REG_STEP};
-      wanted = '{16'h0001, 0, 0, 0};
+      wanted = '{status, 0, irq_status, 0};
       foreach (ids[i])
         ids[i] = reg_read_request(addresses[i]);
       wait_all_replies(20000);
@@ -1862,15 +2302,25 @@ package shdsl_ec_bench_pkg;
         $display("check %0d of %0d traffic resets held a strobe: ok", strobes_in_reset, count);
     endtask
 
-    // One strobe, captured at each core edge from the first after the pin rises.
-    // Those after the release in the core domain are ticks in the clear.
-    static task strobe_release_sweep();
+    // One strobe, captured at core edge cycle after the pin rises, and a SYMBOLS
+    // packet right behind the release when symbol is set. A strobe after the
+    // release in the core domain is a tick in the clear. It takes the symbol, or
+    // sends the idle code and counts an underrun.
+    static task strobe_after_release(int cycle, bit symbol);
       longint assert_ps;
       longint capture_ps;
       longint low_ps;
       longint seen_ps;
+      string label;
       int strobes;
-      for (int cycle = 1; cycle <= RELEASE_EDGES + 3; cycle++) begin
+      int code0;
+      int code1;
+      bit tick;
+      begin
+        label = $sformatf("strobe at core edge %0d%s", cycle, symbol ? string'(" with a symbol queued") : string'(""));
+        tick = cycle > RELEASE_EDGES;
+        code0 = 3 + cycle % 11;
+        code1 = 29 - cycle % 11;
         @(host_edge);
         assert_ps = exact_ps() + 1000 * longint'($urandom_range(1, 18)) + 250;
         capture_ps = release_time(assert_ps);
@@ -1882,21 +2332,52 @@ package shdsl_ec_bench_pkg;
         // The model's strobe reaches the chip three and a half core cycles after its conversion
         afe_channel_pkg::start_conversions(capture_ps - 3 * core_ps - core_ps / 2, FULL_RATE_PS, 1);
         release_min_reset(assert_ps, 0, low_ps);
-        first_access($sformatf("strobe at core edge %0d", cycle));
+        if (symbol)
+          send_symbols(code0, code1);
+        first_access(label, symbol ? 16'h0101 : 16'h0001, tick && !symbol && cycle < 10 ? 16'h0004 : 0);
         host_cycles(60);
         afe_channel_pkg::stop_conversions();
 
         // Strobe where intended, then one RESIDUAL packet for each tick
         checks++;
         seen_ps = afe_channel_pkg::strobe_ps[0].size() > strobes ? afe_channel_pkg::strobe_ps[0][strobes] : -1;
-        if (afe_channel_pkg::strobe_ps[0].size() != strobes + 1 || seen_ps > capture_ps + 1000 || seen_ps < capture_ps - 1000)
+        if (afe_channel_pkg::strobe_ps[0].size() != strobes + 1 || seen_ps > capture_ps + 1000 || seen_ps < capture_ps - 1000) begin
           fail($sformatf("strobe for core edge %0d after the pin rises not captured at %0d ps (%0d strobes, first at %0d ps)", cycle,
                          capture_ps, afe_channel_pkg::strobe_ps[0].size() - strobes, seen_ps));
-        expect_equal($sformatf("RESIDUAL packets from a strobe at core edge %0d after the pin rises", cycle), residuals,
-                     cycle > RELEASE_EDGES);
-        if (residuals > 0)
-          expect_equal($sformatf("PASS flag of the tick at core edge %0d, in the clear", cycle), last_flags & 1, 0);
-        check_reg("GAP_ERRORS", REG_GAP_ERRORS, 0);
+          return;
+        end
+        expect_equal($sformatf("RESIDUAL packets from a %s", label), residuals, tick);
+        if (residuals > 0) begin
+          expect_equal($sformatf("PASS flag of the tick of the %s, in the clear", label), last_flags & 1, 0);
+          expect_equal($sformatf("IDLE flag of the tick of the %s", label), (last_flags >> 1) & 1, !symbol);
+        end
+
+        // Codes at both AFEs, and the underrun when the transmit FIFO was empty
+        for (int p = 0; p < 2; p++) begin
+          expect_equal($sformatf("codes taken by AFE %0d at the %s", p, label), afe_channel_pkg::strobe_codes[p][strobes], tick);
+          if (tick && afe_channel_pkg::strobe_codes[p][strobes] > 0)
+            expect_equal($sformatf("code taken by AFE %0d at the %s", p, label), afe_channel_pkg::strobe_code[p][strobes],
+                         symbol ? (p == 0 ? code0 : code1) : afe_channel_pkg::IDLE_CODE);
+        end
+        check_reg({label, ": STATUS after the tick"}, REG_STATUS, 0);
+        check_reg({label, ": TX_UNDERRUNS"}, REG_TX_UNDERRUNS, tick && !symbol);
+        check_reg({label, ": IRQ_STATUS"}, REG_IRQ_STATUS, tick && !symbol ? 16'h0004 : 0);
+        check_reg({label, ": GAP_ERRORS"}, REG_GAP_ERRORS, 0);
+      end
+    endtask
+
+    // One strobe at each core edge from the first after the pin rises
+    static task strobe_release_sweep();
+      for (int cycle = 1; cycle <= RELEASE_EDGES + 3; cycle++)
+        strobe_after_release(cycle, 0);
+    endtask
+
+    // A tick in the clear 45 to 70 core cycles after the pin rises, with a
+    // symbol taken in the clear and with the transmit FIFO empty
+    static task symbol_in_clear_sweep();
+      for (int cycle = 45; cycle <= 70; cycle += 5) begin
+        strobe_after_release(cycle, 1);
+        strobe_after_release(cycle, 0);
       end
     endtask
 
@@ -1984,18 +2465,112 @@ package shdsl_ec_bench_pkg;
                shortest, longest, replied, errors - failures);
     endtask
 
+    // STATUS.PASS through the clear after a chip reset, with no strobe. A
+    // coefficient write waits for the end of the clear behind eight STATUS reads.
+    static task pass_flag_in_clear(int count);
+      longint assert_ps;
+      longint low_ps;
+      int ids [8];
+      int data;
+      int set_reads;
+      int straddled;
+      int clearing;
+      int failures;
+      straddled = 0;
+      failures = errors;
+      for (int n = 0; n < count; n++) begin
+        @(host_edge);
+        assert_ps = exact_ps() + 1000 * longint'(n % 19) + 250;
+        wait_until(assert_ps);
+        assert_min_reset();
+        release_min_reset(assert_ps, 0, low_ps);
+        host_cycles(10 + n % 6);
+        void'(coef_write(90 + n % 8, n % 8, 64'sh0505_0000 + n));
+        foreach (ids[i])
+          ids[i] = reg_read_request(REG_STATUS);
+        wait_all_replies(20000);
+        set_reads = 0;
+        clearing = 0;
+        foreach (ids[i]) begin
+          data = reply_data.exists(ids[i]) ? reply_data[ids[i]] : -1;
+          if (data[1])
+            set_reads++;
+          if (data[0])
+            clearing++;
+        end
+        checks++;
+        if (set_reads > 0)
+          fail($sformatf("chip reset %0d: STATUS.PASS read 1 in %0d of 8 reads around the end of the clear, no pass ran", n, set_reads));
+        if (clearing > 0 && clearing < 8)
+          straddled++;
+      end
+      checks++;
+      if (straddled < count / 2)
+        fail($sformatf("the STATUS reads straddled the end of the clear after only %0d of %0d chip resets", straddled, count));
+      else
+        $display("check STATUS reads on both sides of the end of the clear after %0d of %0d chip resets, %0d failures: %s", straddled, count,
+                 errors - failures, errors == failures ? string'("ok") : string'("failed"));
+    endtask
+
+    // STATUS.PASS read across the symbol period with strobes 150 core cycles
+    // apart. The read is made within EFFECT_CYCLES of its last byte at the pin.
+    static task pass_flag_in_passes();
+      longint tick_ps;
+      int id;
+      int offset;
+      int data;
+      int in_pass;
+      int between;
+      in_pass = 0;
+      between = 0;
+      wait_clear();
+      start_traffic(3, 16'h2233, 4, 150 * core_ps + core_ps / 4);
+      wait_ticks(3);
+      for (int n = 0; n < 40; n++) begin
+        wait_strobe();
+        tick_ps = afe_channel_pkg::strobe_ps[0][afe_channel_pkg::strobe_ps[0].size() - 1];
+        stage_at(tick_ps + longint'(2 + n * 37 % 140) * core_ps, 2);
+        id = reg_read_request(REG_STATUS);
+        wait_reply(id);
+        if (!reply_seen.exists(id))
+          continue;
+        offset = int'((packet_pin_ps[id] - tick_ps) / core_ps);
+        data = reply_data[id];
+        if (offset >= 3 && offset <= 60) begin
+          in_pass++;
+          if (!data[1])
+            fail($sformatf("STATUS read %0d core cycles after a tick, in its pass, has PASS clear (0x%04h)", offset, data));
+        end
+        else if (offset >= 100 && offset <= 135) begin
+          between++;
+          if (data[1])
+            fail($sformatf("STATUS read %0d core cycles after a tick, between passes, has PASS set (0x%04h)", offset, data));
+        end
+      end
+      stop_ticks();
+      checks++;
+      if (in_pass < 8 || between < 8)
+        fail($sformatf("only %0d STATUS reads in a pass and %0d between passes", in_pass, between));
+      else
+        $display("check STATUS.PASS set in %0d reads in a pass and clear in %0d reads between passes: ok", in_pass, between);
+    endtask
+
     static task run_reset_sweep();
       power_up_reset();
       traffic_resets(8);
       strobe_release_sweep();
+      symbol_in_clear_sweep();
+      pass_flag_in_clear(24);
       reset_sweep("transfer", 0, 3000, 16'h1234);
-      reset_sweep("canceler reset", 1, 7000, 0);
+      reset_sweep("canceler reset", 1, 7000, 16'h0100);
 
-      // Canceler reset after the sweep
+      // Canceler reset after the sweep, CONTROL read right behind the command and after the clear
       reg_write(REG_CONTROL, 16'h0103);
-      check_reg("CONTROL after a canceler reset", REG_CONTROL, 16'h0003);
+      check_reg("CONTROL right behind a canceler reset command", REG_CONTROL, 16'h0103);
+      wait_control("canceler reset after the sweep", 16'h0003);
       check_reg("PKT_ERRORS", REG_PKT_ERRORS, 0);
       check_reg("IN_OVERFLOWS", REG_IN_OVERFLOWS, 0);
+      pass_flag_in_passes();
     endtask
 
     // DC offset reads
@@ -2257,7 +2832,7 @@ package shdsl_ec_bench_pkg;
       end
       tally_crossings();
 
-      // Queue the reads behind the command, so they are taken as the clear ends
+      // Queue the reads behind the command, so they are taken once the reset has started
       reg_write(REG_CONTROL, 16'h0102);
       command = next_packet;
       for (int p = 0; p < 2; p++)
@@ -2409,6 +2984,104 @@ package shdsl_ec_bench_pkg;
         $display("check %0d of 8 low reads alone came after the offset's low half had moved: ok", stale_reads);
     endtask
 
+    // Conversions on sample_clk at the pins, at four phases of the full rate and at 700 ns
+    static task run_sample_clk();
+      longint periods [5];
+      longint phases [5];
+      longint start_ps;
+      longint edge_ps;
+      longint delay;
+      int ticks;
+      int first [2];
+      int first_residual;
+      int index;
+      int sent [2];
+      int wanted;
+      int mismatches;
+      int shortest;
+      int longest;
+      ticks = 24;
+      periods = '{FULL_RATE_PS, FULL_RATE_PS, FULL_RATE_PS, FULL_RATE_PS, 700000};
+      phases = '{0, 1000, core_ps / 2, core_ps - 1000, 2003};
+      chip_reset();
+      wait_clear();
+
+      // Workload channel, adaptation and DC on, no conversions from the timebase
+      load_case("workload");
+      case_active = 0;
+      expect_pass = 1;
+      idle_allowed = 0;
+      reg_write(REG_STEP, 16'h2233);
+      reg_write(REG_CONTROL, 3);
+      sent_codes.delete();
+      traffic_code_base = afe_channel_pkg::code_log[0].size();
+
+      foreach (periods[s]) begin
+        // Drive sample_clk with symbols queued ahead
+        resync_model();
+        first[0] = afe_channel_pkg::strobe_ps[0].size();
+        first[1] = afe_channel_pkg::strobe_ps[1].size();
+        first_residual = residuals;
+        start_pacing(4, ticks, 1);
+        start_ps = (afe_channel_pkg::now_ps() / core_ps + 120) * core_ps + core_ps / 2 + phases[s];
+        $display("sample_clk: %0d periods of %0d ps from %0d ps, %0d ps after a core_clk rising edge", ticks, periods[s], start_ps, phases[s]);
+        afe_channel_pkg::start_sample_clk(start_ps, periods[s], ticks);
+        wait_ticks(ticks);
+        stop_ticks();
+
+        // One strobe at each AFE and one packet per period
+        expect_equal("strobes of AFE 0", afe_channel_pkg::strobe_ps[0].size() - first[0], ticks);
+        expect_equal("strobes of AFE 1", afe_channel_pkg::strobe_ps[1].size() - first[1], ticks);
+        expect_equal("RESIDUAL packets", residuals - first_residual, ticks);
+
+        // Capture at the fourth core edge after each rising edge, with the sample of that edge.
+        // Strobe times are logged in whole ns, so each is taken to the core edge at or after it.
+        mismatches = 0;
+        for (int k = 0; k < ticks; k++) begin
+          edge_ps = start_ps + longint'(k) * periods[s];
+          for (int p = 0; p < 2; p++) begin
+            sent[p] = 0;
+            while (sent[p] < afe_channel_pkg::code_ps[p].size() && afe_channel_pkg::code_ps[p][sent[p]] < edge_ps)
+              sent[p]++;
+          end
+          for (int p = 0; p < 2; p++) begin
+            index = first[p] + k;
+            if (index >= afe_channel_pkg::strobe_ps[p].size())
+              continue;
+            delay = afe_channel_pkg::strobe_ps[p][index] / core_ps * core_ps + core_ps / 2 - edge_ps;
+            wanted = afe_channel_pkg::sample_after(p, sent[p], sent[1 - p]);
+            if (delay <= 3 * core_ps || delay > 4 * core_ps || afe_channel_pkg::strobe_forced[p][index]) begin
+              if (mismatches < 5)
+                fail($sformatf("AFE %0d strobe %0d captured %0d ps after the sample_clk edge, expected at the fourth core edge", p, k, delay));
+              mismatches++;
+            end
+            if (afe_channel_pkg::strobe_sample[p][index] != wanted) begin
+              if (mismatches < 5)
+                fail($sformatf("AFE %0d strobe %0d carries sample %0d, the channel gives %0d at the edge", p, k,
+                               afe_channel_pkg::strobe_sample[p][index], wanted));
+              mismatches++;
+            end
+          end
+        end
+        checks++;
+        if (mismatches == 0)
+          $display("check every strobe captured at the fourth core edge after its sample_clk edge, with that edge's sample: ok");
+        report_gaps(first[0], afe_channel_pkg::strobe_ps[0].size() - 1, shortest, longest);
+        checks++;
+        if (shortest > longest || shortest < 93 || longest > 94)
+          fail($sformatf("tick gaps of %0d to %0d core cycles, expected 93 or 94", shortest, longest));
+        else
+          $display("check tick gaps within 93 to 94 core cycles: ok");
+      end
+
+      // Codes, counters and offsets after the five runs of ticks
+      check_traffic_codes();
+      check_reg("GAP_ERRORS", REG_GAP_ERRORS, 0);
+      check_reg("TX_UNDERRUNS", REG_TX_UNDERRUNS, 0);
+      check_reg("TX_OVERFLOWS", REG_TX_OVERFLOWS, 0);
+      check_dc();
+    endtask
+
     // Summary, watchdog and the run list
 
     static task print_summary();
@@ -2517,6 +3190,8 @@ package shdsl_ec_bench_pkg;
       if (packet_bytes.size() > 0 && packet_bytes.size() == packet_length(packet_bytes[0])) begin
         output_packet();
         packet_bytes.delete();
+        output_free_ps = afe_channel_pkg::now_ps() + HOST_PS;
+        output_last_ps = packet_first_ps;
       end
     endtask
 
@@ -2573,6 +3248,11 @@ package shdsl_ec_bench_pkg;
       pace_index = 0;
       pace_random = 0;
       window_report = 0;
+      cancel_first = 0;
+      cancel_last = 0;
+      values_known = 1;
+      zero_residuals = 0;
+      output_free_ps = 0;
       reset_noise = 0;
       noise_bytes = 0;
       quiet_until_ps = 0;
@@ -2613,6 +3293,8 @@ package shdsl_ec_bench_pkg;
           "resets": run_resets();
           "reset_sweep": run_reset_sweep();
           "dc_read": run_dc_read();
+          "sample_clk": run_sample_clk();
+          "cancel": run_cancel();
           default: fail({"unknown run ", parts[i]});
         endcase
       end
