@@ -107,8 +107,8 @@ Second review
    * - R2-1
      - A coefficient write sent right after the canceler reset command reaches its bank before the reset and is then cleared. Symbols and a waiting coefficient read are lost in the same way.
      - high
-     - The packet engine takes no packet from the command until the clear ends. The reset starts when the pass under way, the write queue and the residual packet under way are done, without waiting for a tick. The input FIFO holds 128 bytes for the stall.
-     - ``resets``
+     - The packet engine takes no packet from the command until the reset starts, and coefficient accesses wait for the clear. The reset starts when the pass under way has written back and the write queue is empty, without waiting for a tick (R4-1). The input FIFO holds 128 bytes for the stall.
+     - ``resets`` (conversions running throughout, spacings 93 to 150 cycles, coefficient traffic behind each command) and ``cancel``
    * - R2-2
      - 640 coefficient writes back to back arrive faster than a ten-cycle window drains them, so the input FIFO overflows.
      - high
@@ -145,5 +145,59 @@ Release 1.1 review
    * - R3-1
      - With ``CONTROL.DC`` set the offset changes at every tick, about every 700 ns, and two ``REG_READ`` packets with their replies take longer. Pair 0's offset at 0x0006C004 reads ``DC0_HI`` 0x0006, steps by 2^14 to 0x00070004 and then reads ``DC0_LO`` 0x0004, so the host sees 0x00060004, a value that the offset never held. The equalizer device takes it as one 32-bit value.
      - high
-     - Release 1.1 captures bits 15:0 in the register file when ``DCp_HI`` is read, and ``DCp_LO`` returns the captured bits (Interface, Reading a DC offset). It is built as an ECO on the release 1.0 layout.
-     - ``dc_read`` (run ``+test=idle,dc_read``), which fails on the release 1.0 RTL with torn reads. The ECO's sign-off in run route_18
+     - The register file captures bits 15:0 when ``DCp_HI`` is read, and ``DCp_LO`` returns the captured bits (Interface, Reading a DC offset).
+     - ``dc_read`` (run ``+test=idle,dc_read``), which fails on the release 1.0 RTL with torn reads
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - With strobes 93 to 99 cycles apart the canceler reset waits for a cycle with no pass and no residual packet under way, which never comes. ``CONTROL.CANCEL_RESET`` stays 1, a read behind the command is never answered and the input FIFO overflows.
+     - high
+     - From the command, ticks start no pass. The reset starts once the pass under way has written back and the write queue is empty, at most 102 cycles after the decode at any spacing (Interface, Resets).
+     - ``cancel`` (spacings 93 to 102, a ``REG_READ`` or 64 ``STEP`` writes behind the command), ``resets``
+   * - R4-2
+     - A strobe that comes in the first cycle of the canceler reset is cleared with the canceler's tick logic, so it gives no codes and no ``RESIDUAL`` packet, and the host loses its pacing.
+     - high
+     - The tick logic, the AFE codes and the packet's valid flag are on the chip reset. Every strobe 93 cycles or more after the last tick, the one before the command included, is a tick with its packet.
+     - ``cancel`` (every strobe one packet at 100 to 102 cycles), ``resets``
+   * - R4-3
+     - A tick in the clear sends the idle code and sets ``IDLE`` although the transmit FIFO holds a symbol, so every later symbol goes out a tick late. With the FIFO empty no underrun is counted.
+     - high
+     - Every tick takes one entry from the transmit FIFO and counts an underrun when it is empty. A tick without a pass has ``IDLE`` only for an empty FIFO.
+     - ``reset_sweep`` (a ``SYMBOLS`` packet behind the release and a tick in the clear), ``resets`` and ``cancel``
+   * - R4-4
+     - Sixteen canceler reset commands back to back each hold the packet engine until their clear ends. About 28 bytes gather per command, and the input FIFO overflows: ``STEP`` is left at 0x1215 of 0x1218.
+     - high
+     - The engine waits only until the reset starts. A command in the reset or the clear of an earlier one starts both again.
+     - ``cancel`` (16 commands and 25 ``STEP`` writes, without and with passes)
+   * - R4-5
+     - ``STATUS.PASS`` is the sequencer's busy flag, which is also high in the cycle after each host write and after a tick in the clear, so it reads 1 with no pass running.
+     - medium
+     - ``STATUS.PASS`` reads the running pass alone, from the cycle after its tick until the canceler is ready for the next tick.
+     - ``reset_sweep`` (reads around the end of the clear with a write waiting, and across the period)
+   * - R4-6
+     - The AFE behavioural model takes its conversions from the bench and never reads ``sample_clk``. A chip simulated with the hand-off model and clocked at ``sample_clk`` gives no tick.
+     - medium
+     - The model converts at each rising edge of ``sample_clk`` (Integration notes, hand-off views).
+     - ``sample_clk`` (four phases and two rates)
+   * - R4-7
+     - With the first fix of R4-2 a tick without a pass gave its packet in the next cycle, three cycles after the packet of the pass before it. The output FIFO keeps room for one packet beside a reply, so the second can be dropped.
+     - medium
+     - The packet of a tick without a pass comes 90 cycles after the tick, as a pass's does, so residual packets stay a tick apart.
+     - ``resets``, ``cancel`` and ``reset_sweep`` (every packet in sequence, none dropped)
+   * - R4-8
+     - A ``COEF_READ`` right behind the command waits for the clear and then for the pass of the first tick after it, about 280 cycles and 105 bytes, not the 190 cycles first stated.
+     - medium
+     - Interface, Resets states the bound and the 23 bytes that may wait ahead of the command.
+     - ``resets`` (longest measured stall 172 cycles); the 280-cycle case is bounded, not reached
+
