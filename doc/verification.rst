@@ -82,75 +82,66 @@ prints ``FIGURE symbol_cycles`` and ``FIGURE loop_cycles`` from the chip's own
      - 19 of 20
    * - Line and branch coverage
      - 90%
-     - 99.75% and 99.46%
+     - 99.76% and 99.48%
 
-One control mutant survives: the write-back-done flag of the pass sequencer stuck
+The figures are from ``signoff run --only lock,design,bench,mutants,coverage``
+on commit ``d09fc48``. One control mutant survives: the write-back-done flag of the pass sequencer stuck
 at 1. Pair 1's sign always reaches the lanes six cycles after the last
 write-back, so the flag never decides when the pass ends, and no run can see it.
 
-Release 1.1
-~~~~~~~~~~~
+DC offset read
+~~~~~~~~~~~~~~
 
-The release 1.1 bench is this bench with ``eco/dc_read/tb.patch``, run on the
-patched copy of the sources (``make eco-function``). It adds the ``dc_read``
-run, written from the interface document's section Reading a DC offset. The
-sign-off allows twelve bench runs, so ``dc_read`` follows ``idle`` in one
-simulation (``+test=idle,dc_read``). Both offsets walk across bit 16 in both
-directions, and every pair of ``_HI`` and ``_LO`` reads must give an offset
-that the model held at the ``_HI`` read. Steps of 2^0 to 2^12 make every
+The ``dc_read`` run is written from the interface document's section Reading a
+DC offset, and follows ``idle`` in one simulation (``+test=idle,dc_read``),
+because the sign-off allows twelve bench runs. Both offsets walk across bit 16
+in both directions, and every pair of ``_HI`` and ``_LO`` reads must give an
+offset that the model held at the ``_HI`` read. Steps of 2^0 to 2^12 make every
 captured bit read as 0 and as 1, an ``_LO`` read alone must return the last
 capture, and both halves are read in the first host cycle after a chip reset
-and after a canceler reset.
-
-On the release 1.0 RTL the run fails on torn reads, for example::
+and after a canceler reset. On the release 1.0 RTL, which had no capture, the
+run fails on torn reads, for example::
 
    FAIL 250933.300 ns: back to back, 24 cycles after a tick: DC0_HI 0x0006 and DC0_LO 0x0004 give 0x00060004, not an offset held at the DC0_HI read (0x0006c004 0x00070004, passes 31 to 32)
 
-The sign-off's function checks on the patched copy gave:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Check (signoff 1.6d, ``make eco-function``)
-     - Bar
-     - Result
-   * - Bench runs passing
-     - all 12
-     - 12 of 12
-   * - ``bench_symbol_cycles``, ``bench_max_loop_cycles``
-     - 93, 10
-     - 91, 10
-   * - Mutants caught, all modules and control logic
-     - 26 of 30, 14 of 20
-     - 30 of 30, 19 of 20 (the same survivor as above)
-   * - Line and branch coverage
-     - 90%
-     - 99.75% and 99.47%
-
-The sign-off's mutants are drawn over the whole design, so few fall in the new
-logic. The capture logic was therefore also mutated by hand, each mutant built
-and run with ``+test=idle,dc_read``: every bit of both capture registers stuck
-at 0 and at 1 (64 mutants), the capture on every cycle rather than on a read,
-each pair's capture on another address, a reset value of 1, and ``DC1_LO``
-returning pair 0's capture. All 69 fail the run. A first version of the run let
-bit 0 stuck at 0 survive, because the offsets moved in steps of 2^13 and 2^14
-only, and the steps of 2^0 to 2^12 were added for it. These hand mutants are a
-record of the run's strength and are not part of ``make ci``.
+The capture logic was also mutated by hand on release 1.1's sources (commit
+``55cec9f`` with ``eco/dc_read/rtl.patch``), each mutant built and run with
+``+test=idle,dc_read``: every bit of both capture registers stuck at 0 and at 1
+(64 mutants), the capture on every cycle rather than on a read, each pair's
+capture on another address, a reset value of 1, and ``DC1_LO`` returning pair
+0's capture. All 69 failed the run. These hand mutants are not part of
+``make ci`` and were not run again on the present sources.
 
 Resets
 ~~~~~~
 
-Two runs test the resets. ``resets`` gives the canceler reset in mid-pass and
-while a packet leaves, the chip reset in mid-pass, in mid-packet, together with
-a canceler reset and across a register read, and test mode, with chip resets 5
-to 25 ns longer than the minimum. ``reset_sweep`` holds ``rst_n`` low for the
-200 ns minimum of the interface document's Resets section, or up to 1.6 ns more
-where the release would meet a clock edge. It starts from random contents,
-resets at random points of traffic with strobes arriving in the reset, and
-sweeps the reset in steps shorter than a core cycle across a transfer through
-both FIFOs (127 resets) and across a canceler reset from its command to the end
-of its clear (140 resets). The input stream carries start-of-packet bytes during
+Three runs test the resets. ``resets`` gives the canceler reset with the AFE
+conversions running throughout, at strobe spacings of 93 and 94, 110, 130 and 150
+core cycles, with the command at steps of 5 to 13 cycles across the symbol
+period and coefficient traffic right behind it, and with strobes 92 cycles after
+a tick at the reset start, which must count as gaps. It also gives the chip reset
+in mid-pass, in mid-packet, together with a canceler reset and across a register
+read, and test mode, with chip resets 5 to 25 ns longer than the minimum.
+``cancel`` follows it in one simulation (``+test=resets,cancel``). It sweeps the
+command across the period at spacings of 93 to 102 cycles with passes running,
+followed by a ``REG_READ`` of ``CONTROL`` or by 64 ``STEP`` writes, and sends 16
+commands back to back and then 25 ``STEP`` writes, with no ticks and with passes
+running. Across every canceler reset the runs check that each strobe gives its
+codes and one ``RESIDUAL`` packet, that ticks from the command to the end of the
+clear have ``PASS`` clear and take their symbol, that a tick later than the
+bounds of the interface document's Resets section has ``PASS``, the reset start
+against its bound, and that no input byte is lost.
+
+``reset_sweep`` holds ``rst_n`` low for the 200 ns minimum of the interface
+document's Resets section, or up to 1.6 ns more where the release would meet a
+clock edge. It starts from random contents, resets at random points of traffic
+with strobes arriving in the reset, and sweeps the reset in steps shorter than a
+core cycle across a transfer through both FIFOs (127 resets) and across a
+canceler reset from its command to the reply behind it (140 resets). A
+``SYMBOLS`` packet sent right behind the release must leave at a tick in the
+clear, and with the FIFO empty that tick must send code 16 with ``IDLE`` and an
+underrun. ``STATUS.PASS`` must read 0 around the end of the clear with a
+coefficient write waiting. The input stream carries start-of-packet bytes during
 every reset, and the first packet after each one reaches the pins in the first
 host cycle after the release. Every reset is checked for bytes taken or sent in
 reset, codes and packets from strobes in reset, the registers, the clear and the
@@ -160,19 +151,34 @@ next access.
    :header-rows: 1
    :widths: 60 40
 
-   * - Reset check
+   * - Reset check (commit ``d09fc48``)
      - Result
    * - Minimum-length resets at power-up, in traffic, across both FIFOs and across a canceler reset
-     - pass (276 resets)
+     - pass
    * - Strobes at the first three core edges after ``rst_n`` rises are ignored
      - pass
-   * - A strobe at the fourth and fifth core edges is a tick in the clear
+   * - A strobe at the fourth and fifth core edges is a tick in the clear, with its symbol or an underrun
      - pass
+   * - Canceler reset start after the decode, with a ``REG_READ`` behind the command
+     - at most 98 cycles measured (bound 102)
+   * - Longest ``COEF_READ`` stall behind a command measured
+     - 172 cycles (bound about 280, not reached by the sweep)
+   * - Ticks in a canceler reset or clear that took their symbol
+     - 144 of 144
 
-The first version of the run expected the canceler to leave reset with the core
-domain, at the second edge, and failed on the strobe at the third. The reset
-control releases the canceler from a register one core cycle later, which the
-interface document's Resets section now states.
+In ``cancel`` the residual values after a burst of 64 ``STEP`` writes are not
+compared with the model until the next clear, because the bench cannot place
+each write against the ticks. Flags, codes and sequence numbers are still
+checked there.
+
+Each test added for the canceler reset, the ticks in the clear, ``STATUS.PASS``
+and the AFE model's ``sample_clk`` failed on the sources before their mend
+(commit ``92d74b2``), for example ``RESIDUAL 5 has PASS, its tick came 80 core
+cycles after the canceler reset command`` at 93-cycle spacing, ``no ticks: STEP
+after the burst read 0x1215, expected 0x1218``, ``strobe at core edge 4:
+TX_UNDERRUNS read 0x0, expected 0x1``, ``chip reset 12: STATUS.PASS read 1 in 1
+of 8 reads around the end of the clear, no pass ran`` and ``only 0 of 24
+residuals came``.
 
 Own checks
 ----------
