@@ -162,6 +162,45 @@ foreach inst [find_macros afe_line] {
   block_around $inst $afe_halo
 }
 
+# Keep the strip between each south bank and the AFE below it for the AFE's
+# own registers. Lane logic placed there reaches its bank's pins, on the top
+# edge, only round the bank's end: lane 7's multiplier there missed setup by
+# 1.2 ns after routing (runs/route_19.rst). A window over the AFE's digital
+# pins stays open.
+set interface_window 60.0
+foreach afe [find_macros afe_line] {
+  set pin_x0 {}
+  set pin_x1 {}
+  foreach iterm [$afe getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMin] < [[$afe getBBox] yMax] - round(2 * $dbu)} {
+      continue
+    }
+    lappend pin_x0 [$pin_box xMin]
+    lappend pin_x1 [$pin_box xMax]
+  }
+  set window_x0 [expr {[tcl::mathfunc::min {*}$pin_x0] - round($interface_window * $dbu)}]
+  set window_x1 [expr {[tcl::mathfunc::max {*}$pin_x1] + round($interface_window * $dbu)}]
+  set afe_box [$afe getBBox]
+  foreach bank $banks {
+    set bank_box [$bank getBBox]
+    if {[$bank_box xMax] <= [$afe_box xMin] || [$bank_box xMin] >= [$afe_box xMax] || [$bank_box yMin] - [$afe_box yMax] > round(2 * $afe_to_banks * $dbu)} {
+      continue
+    }
+    set strip_y0 [expr {[$afe_box yMax] + round($afe_halo * $dbu)}]
+    set strip_y1 [expr {[$bank_box yMin] - round($sram_halo * $dbu)}]
+    set strip_x0 [expr {[$bank_box xMin] - round($sram_halo * $dbu)}]
+    set strip_x1 [expr {[$bank_box xMax] + round($sram_halo * $dbu)}]
+    odb::dbBlockage_create $block $strip_x0 $strip_y0 $window_x0 $strip_y1
+    odb::dbBlockage_create $block $window_x1 $strip_y0 $strip_x1 $strip_y1
+    puts [format "Kept lane logic out from under %s, window %.1f to %.1f um" [$bank getName] \
+      [expr {$window_x0 / double($dbu)}] [expr {$window_x1 / double($dbu)}]]
+  }
+}
+
 # Block routing over the AFEs on every layer that their LEF leaves open
 set tech [ord::get_db_tech]
 foreach inst [find_macros afe_line] {
