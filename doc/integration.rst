@@ -7,12 +7,10 @@ pads, 18 on each side, inside the kit's seal ring. Every pad carries a
 pads, and the line, reference, sample clock and supply pins of the two AFE hard
 macros come straight out to analog pads on the south side.
 
-These notes describe release 1.0, the views that ``make signoff`` writes from
-commit ``f546ae9``, signed off in run route_17 (``SIGNOFF PASS`` from the
-sign-off command, with and without ``--release``, and every project check
-passing), and release 1.1, which changes two register behaviours (section
-Release 1.1). Figures marked route_17 are from that run. Run route_18 rebuilt
-release 1.0 with the same layout and figures, and built release 1.1.
+These notes describe release 1.2, the views that ``make signoff`` writes from
+commit ``@COMMIT@``, signed off in run route_20. Figures marked route_20 are
+from that run. Section Changes from earlier releases lists what differs from
+releases 1.0 and 1.1.
 
 Pad ring
 --------
@@ -503,64 +501,33 @@ So checksums in a manifest identify one build. To compare two builds, compare
 the GDS without its dates, the SPEF without its date line, and the Liberty
 files arc by arc.
 
-Release 1.1
------------
+Changes from earlier releases
+-----------------------------
 
-Release 1.1 changes two register behaviours and nothing else. A read of
-``DC0_HI`` or ``DC1_HI`` also captures bits 15:0 of the same offset, and a read
-of ``DC0_LO`` or ``DC1_LO`` returns the captured bits, so that the two reads give
-one offset value (Interface, Reading a DC offset). Pins, pads, packets, the other
-registers, the timing at the ports and the AFE interface are those of release
-1.0.
+Release 1.2 is a new layout of the sources with these changes against release
+1.1, which was release 1.0's layout with an ECO:
 
-Release 1.1 is commit ``e69a73e`` with the views that ``make signoff`` writes
-for the ECO from it, signed off in run route_18 (``SIGNOFF PASS`` with and
-without ``--release``, and every project check passing).
+- Canceler reset (Interface, Resets). The reset starts once the pass under way
+  has written back and the coefficient write queue is empty, at any strobe
+  spacing, and the packet engine waits only until it starts. Ticks from the
+  command to the end of the clear start no pass. The tick logic runs on through
+  the reset, so every strobe gives its codes and its ``RESIDUAL`` packet, and a
+  command in the reset or clear of an earlier one starts both again. In
+  releases 1.0 and 1.1 the reset never started while strobes came 93 to 99
+  cycles apart, a strobe at its start was lost, and commands back to back could
+  overflow the input FIFO.
+- Every tick, in the clear too, takes a symbol from the transmit FIFO or counts
+  an underrun, and the ``RESIDUAL`` packet of a tick without a pass comes 90
+  core cycles after the tick, as a pass's does. Releases 1.0 and 1.1 sent the
+  idle code at a tick in the clear whatever the FIFO held.
+- ``STATUS.PASS`` reads 1 only while a pass runs.
+- ``CONTROL.CANCEL_RESET`` reads 1 from the command until its clear has ended,
+  so a ``REG_READ`` of ``CONTROL`` right behind the command reads it set.
+  Releases 1.0 and 1.1 answered that read after the clear.
+- The DC offset capture of release 1.1 (Interface, Reading a DC offset) is part
+  of the sources. Release 1.0 returned the live low half.
+- The AFE behavioural model converts at each rising edge of ``sample_clk``.
 
-Release 1.1 is built as an ECO on release 1.0's routed database, and every cell
-of release 1.0 keeps its place. ``make signoff`` rebuilds release 1.0 and signs
-it off, and beside that sign-off it runs the ECO and signs off its result. The
-ECO's views go to ``$(ECO_RESULTS)/views``, where ``$(ECO_RESULTS)`` is
-``build/flow/eco_dc_read/flow/results/ihp-sg13g2/shdsl_ec_chip/base``, with the
-same files and the same meaning as release 1.0's. The RTL change and its
-testbench stand as patches in ``eco/dc_read``, which ``make eco-src`` applies to
-a copy of the sources in ``build/flow/eco_dc_read/src``.
-
-The ECO adds these cells in free sites beside the read multiplexer of the
-offsets, the fillers there making room:
-
-================================  =====  ===========================================================
-Cells                             Count  Use
-================================  =====  ===========================================================
-``sg13g2_sdfrbpq_1``              32     Capture registers ``u_core.u_reg_file.dc0_low`` and ``dc1_low``
-``sg13g2_mux2_1``                 32     Hold or load of each capture register
-Decode gates                      5      Read of ``DC0_HI`` or ``DC1_HI``
-``sg13g2_buf_16``                 4      Clock leaves of ``core_clk``, eight registers each
-``sg13g2_buf_2``                  12     Reset, scan enable and select of each eight registers
-``sg13g2_buf_1``                  1      Frees a load on a full address net
-``sg13g2_antennanp``              62     Diodes at the inputs on long nets
-================================  =====  ===========================================================
-
-The 32 capture registers join scan chain 1 between two registers of the DC
-offset, so chain 1 has 1,572 flops in release 1.1. Its chain list is
-``$(ECO_RESULTS)/scan_chains.tsv``. The ECO routed 472 nets again: those whose
-pins changed, and those whose release 1.0 wires crossed a new cell. One of
-them is a trunk net of the ``core_clk`` tree, so release 1.1's clock figures
-differ from release 1.0's, within the same limits.
-
-The figures of release 1.1, from route_18, beside release 1.0's:
-
-=====================================================  ========================  ========================
-Figure                                                 Release 1.0               Release 1.1
-=====================================================  ========================  ========================
-Setup slack, slow corner                               +0.063 ns                 +0.063 ns
-Hold slack, fast corner                                +0.097 ns                 +0.097 ns
-``core_clk`` insertion, slow / typ / fast              2.779 / 1.850 / 1.304 ns  2.727 / 1.806 / 1.271 ns
-``core_clk`` skew, slow / typ / fast                   0.401 / 0.314 / 0.253 ns  0.348 / 0.271 / 0.220 ns
-Power on the workload run, typical corner              274.6 mW                  274.9 mW
-Static IR drop, ``VDD``                                1.08%                     1.08%
-Scan flops                                             6,158                     6,190
-=====================================================  ========================  ========================
-
-The AFE pin margins of release 1.1 are in ``$(ECO_RESULTS)/views/afe``. Every
-AFE pin is within its figures at every corner in both releases.
+Pins, pads, packets, the other registers and the AFE interface are unchanged.
+The layout is new, so the scan chains, the clock tree and every figure of
+these notes are route_20's.
