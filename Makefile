@@ -65,6 +65,15 @@ ECO_SIZE_SETUP_MARGIN ?= 0.2
 # margin covers the 40 ps by which the global routes' estimate of the worst
 # scan shift hold path of route_14 at the fast corner exceeded its extraction.
 ECO_SHIFT_HOLD_MARGIN ?= 0.08
+# The last setup misses of the routed layout are repaired on its own
+# extraction: on the worst path to each endpoint under ECO_LAST_SETUP_MARGIN,
+# each output slower than ECO_LAST_SLEW gets an ECO_LAST_BUFFER beside it
+# (flow/eco_last_find.tcl), and only the nets that change are routed again
+# (flow/eco_last.tcl). It runs once: it keeps the database before it as
+# 5_route_pre_last.odb.
+ECO_LAST_SETUP_MARGIN ?= 0.1
+ECO_LAST_SLEW ?= 0.8
+ECO_LAST_BUFFER ?= sg13g2_buf_4
 
 eco: route
 	test -f $(RESULTS)/5_route_pre_eco.odb || test -f $(RESULTS)/5_4_eco_placed.odb || \
@@ -74,6 +83,12 @@ eco: route
 	test -f $(RESULTS)/5_route_pre_eco.odb || \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift \
 		SHIFT_SDC_FILE=$(CURDIR)/constraints/scan_shift.sdc ECO_SHIFT_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN)
+	test -f $(RESULTS)/5_route_pre_last.odb || \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_last_find.tcl RUN_LOG_NAME_STEM=5_6_eco_last_find \
+		ECO_LAST_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) ECO_LAST_SLEW=$(ECO_LAST_SLEW)
+	test -f $(RESULTS)/5_route_pre_last.odb || \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_last.tcl RUN_LOG_NAME_STEM=5_7_eco_last \
+		ECO_LAST_BUFFER=$(ECO_LAST_BUFFER)
 
 # The kit's seal ring for the die in DIE_AREA
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
