@@ -8,8 +8,8 @@
 # several, the loads are split into groups in order along the longer side of
 # their box, each behind a buffer at its centre. The buffers alone are
 # legalized in the free sites nearest to them. Only the nets of the listed
-# drivers and the buffers' new nets are routed again (flow/eco_route.tcl);
-# every other wire keeps its shapes. The fillers then fill the free sites
+# drivers, the buffers' new nets and the nets whose wires cross a buffer are
+# routed again (flow/eco_route.tcl); every other wire keeps its shapes. The fillers then fill the free sites
 # again. The routed database before the change is kept as
 # 5_route_pre_last.odb, and the result is 5_route.odb, which the flow's
 # finishing stages take on. With no driver listed, the database is kept as
@@ -145,9 +145,62 @@ foreach buffer $buffers {
 }
 global_connect
 
+# Nets whose wires cross a buffer
+# Wires may run over the fillers on Metal1 to Metal3, and a fixed wire there
+# shorts the buffer's pins or their access: in route_20 the first trial of
+# this stage left a Metal2 short between a buffer's input net and such a
+# wire, which the router's own check did not report. Those nets are routed
+# again too.
+set margin [expr {2 * $site_width}]
+set boxes {}
+foreach buffer $buffers {
+  set box [$buffer getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+}
+set low_layers {Metal1 Metal2 Metal3}
+set changed_names [dict create]
+foreach net $touched {
+  dict set changed_names [$net getName] 1
+}
+set crossing {}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed_names [$net getName]]
+      || [odb::dbStringProperty_find $net afe_signal_plan] ne "NULL"} {
+    continue
+  }
+  set hit 0
+  $iterator begin [$net getWire]
+  while {!$hit && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [lsearch -exact $low_layers [[$shape getTechLayer] getName]] < 0} {
+        continue
+      }
+      set box [$shape getBox]
+      foreach cell $boxes {
+        lassign $cell x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+  }
+  if {$hit} {
+    lappend crossing $net
+  }
+}
+puts "ECO last: [llength $crossing] more nets have wires across the buffers: [lmap net $crossing {$net getName}]"
+
 # Route the changed nets
 source [file join $flow_dir eco_route.tcl]
-eco_route_nets $touched
+eco_route_nets [concat $touched $crossing]
 
 # Fill the free sites, and unlock the cells
 filler_placement -prefix ECO_LAST_FILLER_ $::env(FILL_CELLS)
