@@ -8,7 +8,7 @@ pads, and the line, reference, sample clock and supply pins of the two AFE hard
 macros come straight out to analog pads on the south side.
 
 These notes describe release 1.2, the views that ``make signoff`` writes from
-commit ``@COMMIT@``, signed off in run route_20. Figures marked route_20 are
+commit ``bec40a6``, signed off in run route_20. Figures marked route_20 are
 from that run. Section Changes from earlier releases lists what differs from
 releases 1.0 and 1.1.
 
@@ -143,7 +143,7 @@ and the core grid. The voltages of each corner are given under Corners below.
 ==========  ====  ===============  ==================================
 Net         Pads  Current per AFE  Current in all
 ==========  ====  ===============  ==================================
-``VDD``     6                      111 mA without the pads (route_17)
+``VDD``     6                      112 mA without the pads (route_20)
 ``VSS``     6                      return of ``VDD``
 ``IOVDD``   4                      not reported
 ``IOVSS``   4                      return of ``IOVDD``
@@ -152,24 +152,23 @@ Net         Pads  Current per AFE  Current in all
 ``AVSS``    3     39 mA (return)   78 mA
 ==========  ====  ===============  ==================================
 
-The ``VDD`` current is taken from the project's power report of route_17 at the
+The ``VDD`` current is taken from the project's power report of route_20 at the
 typical corner, with 0.2 transitions a ``core_clk`` cycle on every net and input
-and both clocks at their constraint frequency. The report gives 197.0 mW in all,
-of which 133.5 mW is drawn by the core cells and macros (111 mA at 1.20 V) and
+and both clocks at their constraint frequency. The report gives 198.2 mW in all,
+of which 134.7 mW is drawn by the core cells and macros (112 mA at 1.20 V) and
 63.5 mW by the pads. It charges the pads to the core rails, so it gives no
-``IOVDD`` current. The static drop at that load is 1.20% on ``VDD`` and 1.17% on
+``IOVDD`` current. The static drop at that load is 1.21% on ``VDD`` and 1.18% on
 ``VSS``, against a limit of 3%. The sign-off's own power check, with the
-activity of the bench's sustained workload, gives 274.6 mW, of which 149.8 mW
+activity of the bench's sustained workload, gives 275.7 mW, of which 149.8 mW
 is charged to the pad cells, most of it to the 18 analog pads through their
-unconnected 15 pF ``padres`` pin at the tool's default activity (147.0 mW on
-route_15), and a static drop of 1.08% on ``VDD`` and 0.91% on ``VSS``
-(route_17).
+unconnected 15 pF ``padres`` pin at the tool's default activity, and a static
+drop of 1.10% on ``VDD`` and 0.91% on ``VSS`` (route_20).
 
 The AFE currents are requirements of the AFE. They are not in its Liberty, which
 has no leakage, so the power report leaves them out. The AFE supply wiring on
 the die is sized from this table (Specification, section Power). Its
-electromigration check puts the worst wire or cut at 51.8% of its DC limit, on
-TopMetal1 (route_17). The limits are the technology LEF's, which hold for 105 C.
+electromigration check puts the worst wire or cut at 53.1% of its DC limit, a
+TopVia1 cut of ``AVDD12`` (route_20). The limits are the technology LEF's, which hold for 105 C.
 
 Clocks and board timing
 -----------------------
@@ -199,11 +198,11 @@ Pins                                                                   Requireme
 ``host_out_data[7:0]``, ``host_out_valid``, ``host_out_sop``, ``irq``  Valid at most 12 ns after the edge into 10 pF, with no change before the edge
 =====================================================================  ===============================================
 
-The sign-off timing of route_17, release 1.0, meets these figures at the host
-pads, with 3.381 ns of setup slack at the host output pads at the slow corner.
-Over the whole chip its worst setup slack is 0.063 ns at the slow corner and
-its worst hold slack 0.097 ns at the fast corner, in both modes, at a data
-pin of a history SRAM, so that figure rests on the -55 C SRAM view (Corners,
+The sign-off timing of route_20 meets these figures at the host pads, with
+2.624 ns of setup slack at the host output pads at the slow corner. Over the
+whole chip its worst setup slack is 0.401 ns at the slow corner and its worst
+hold slack 0.075 ns at the fast corner, in both modes, at a data pin of a
+coefficient bank, so that figure rests on the -55 C SRAM view (Corners,
 below).
 
 ``rst_n`` asserts at once. You must hold it low for at least 200 ns with both
@@ -219,16 +218,16 @@ Every flop is a scan flop. After placement the flops are stitched into four
 chains in the order of their places, so the length and order of each chain
 change from one build to the next. Each build lists its chains in
 ``$(RESULTS)/scan_chains.tsv`` with the chain, position, instance, cell and clock
-of every stage, and patterns must be made from that list. The chains of route_17
+of every stage, and patterns must be made from that list. The chains of route_20
 are:
 
 =====  ================================  =====  ===========================================================
 Chain  Pins                              Flops  Clock
 =====  ================================  =====  ===========================================================
-0      ``scan_in[0]``, ``scan_out[0]``   1,539  ``core_clk``
-1      ``scan_in[1]``, ``scan_out[1]``   1,540  ``core_clk``
-2      ``scan_in[2]``, ``scan_out[2]``   1,539  ``core_clk``
-3      ``scan_in[3]``, ``scan_out[3]``   1,540  156 on ``core_clk``, a lockup latch, then 1,384 on ``host_clk``
+0      ``scan_in[0]``, ``scan_out[0]``   1,548  ``core_clk``
+1      ``scan_in[1]``, ``scan_out[1]``   1,548  ``core_clk``
+2      ``scan_in[2]``, ``scan_out[2]``   1,548  ``core_clk``
+3      ``scan_in[3]``, ``scan_out[3]``   1,548  164 on ``core_clk``, a lockup latch, then 1,384 on ``host_clk``
 =====  ================================  =====  ===========================================================
 
 A bit on ``scan_in[n]`` reaches ``scan_out[n]`` as many rising edges later as
@@ -254,7 +253,7 @@ reaches every register at once and must stay high while you shift. The
 constraints of this mode time ``host_out_*`` and ``irq`` like ``scan_out``. The
 scan shift simulation (``tests/scan/run.sh``) follows this protocol with the host
 inputs held low and the analog pins left open, and it compares every chain
-against the chain list. It passed on the final netlist of route_17. The project
+against the chain list. It passed on the final netlist of route_20. The project
 times and simulates the shift only.
 
 AFE macro views
@@ -339,16 +338,16 @@ delay, so expect hold buffers on these 17 nets wherever the flop clock arrives
 later than the AFE clock pin.
 
 The AFE pin report (``scripts/afe_pin_report.tcl``) checks every AFE pin against
-these figures on the final layout. In route_17 all 94 checks passed at each
+these figures on the final layout. In route_20 all 94 checks passed at each
 corner, with these margins (ns):
 
 ===============  ================  ======================  ======================
 Corner           ``clk`` arrival,  Worst setup slack,      Worst hold slack,
                  AFE 0 and AFE 1   outputs and inputs      outputs and inputs
 ===============  ================  ======================  ======================
-slow_1p08V_125C  2.468, 2.508      2.967, 4.101            0.324, 0.712
-typ_1p20V_25C    1.604, 1.646      3.653, 4.767            0.174, 0.324
-fast_1p32V_m40C  1.115, 1.151      4.037, 5.142            0.102, 0.119
+slow_1p08V_125C  2.510, 2.862      2.845, 3.031            0.327, 0.908
+typ_1p20V_25C    1.658, 1.929      3.525, 4.119            0.178, 0.403
+fast_1p32V_m40C  1.161, 1.380      3.914, 4.728            0.100, 0.143
 ===============  ================  ======================  ======================
 
 Assumptions
@@ -357,8 +356,8 @@ Assumptions
 The figures above are the AFE's requirements, not a characterization. The AFE
 has no earliest output time yet, so the views assume 0 ns until the AFE design
 gives a figure. Every hold check on ``rx_sample`` and ``rx_strobe`` rests on that
-assumption, and the tightest has 0.102 ns of slack at the fast corner
-(route_17). A later earliest time only adds hold slack.
+assumption, and the tightest has 0.100 ns of slack at the fast corner
+(route_20). A later earliest time only adds hold slack.
 
 Corners
 -------
@@ -444,9 +443,9 @@ Where ``<corner>`` stands, there is one file for each of ``slow_1p08V_125C``,
 their verdict, so that ``make check-views`` and the sign-off can judge them. The
 timing model has no derate on its input checks and keeps only the latest path of
 each output, so its slack at the host ports can exceed that of the netlist.
-The missing derate grows with the clock latency: on route_17 the model read
-0.213 ns optimistic at the slow corner at ``host_in_data[0]``, and 0.136 ns at
-typical and 0.092 ns at fast at ``host_in_valid``. ``make check-views`` allows a difference of
+The missing derate grows with the clock latency: on route_20 the model read
+0.208 ns optimistic at the slow corner, 0.133 ns at typical and 0.090 ns at
+fast, each at ``host_in_data[6]``. ``make check-views`` allows a difference of
 0.25 ns. Add that margin where you time the chip's ports with the model.
 
 The abstract LEF and the GDS place each analog signal port (``line*``,
@@ -457,8 +456,8 @@ is joined to that net through the pad cell, as for every other pad.
 To rebuild the views from a clean checkout, set ``PDK_ROOT`` and ``FLOW_HOME``
 and run ``make signoff``. It clears the flow's results, runs the flow from
 synthesis to the finished GDS, writes the views, and then runs the sign-off
-command and every project check, the view check included. In route_17 it took
-1 h 46 min on eight threads. The other targets are:
+command and every project check, the view check included. In route_20 its
+stages took about 2 h 50 min on eight threads in all. The other targets are:
 
 - ``make views`` runs whatever flow stages are missing and writes the views.
 - ``make views-only`` writes the views of a finished build without its flow
@@ -482,7 +481,7 @@ manifest, the build folder's name unless set.
 Two clean builds of one commit give the same layout, but not every view
 repeats byte for byte. The release 1.0 views of route_17 and route_18, two
 clean builds of the same flow eight hours apart on eight threads, were compared
-file by file:
+file by file (release 1.2 has been built once):
 
 - The netlists, the netlist with supply ports, the LEF, both SDC files and the
   AFE views are equal byte for byte, and so are the two databases in size.

@@ -301,3 +301,21 @@ threads).
      - 0 router violations; signoff ``drc`` passes on both
      - 899,151 (release 1.1, signoff ``cell_area_um2``)
      - ``route_18.rst``
+   * - route_19
+     - clean ``make signoff`` of ``dd4593d`` (release 1.2 sources), global routing taken on at ``b768127`` after an abort in the antenna repair (GRT-0183); lane 7's multiplier under bank 7; not signed off
+     - -0.503 (ECO log, extracted after sizing)
+     - -0.99
+     - +0.071
+     - 0
+     - not read
+     - not read
+     - ``route_19.rst``
+   * - route_20
+     - clean ``make signoff`` of ``eb4b1eb`` (strip under the south banks blocked); first sign-off FAIL on one setup path and seven slew and capacitance pins; taken on at ``c879da6`` with the last repair on the extraction, whose Metal2 short failed ``routing``, and at ``bec40a6`` with the nets across its buffers routed again (5 buffers, 31 nets); SIGNOFF PASS, every project check passes; release 1.2
+     - +0.401
+     - 0
+     - +0.075
+     - 0
+     - 0 router violations; signoff ``drc`` passes with the extra rules
+     - 903,945 (signoff ``cell_area_um2``)
+     - ``route_20.rst``
