@@ -311,7 +311,7 @@ threads).
      - not read
      - ``route_19.rst``
    * - route_20
-     - clean ``make signoff`` of ``eb4b1eb`` (strip under the south banks blocked); first sign-off FAIL on one setup path and seven slew and capacitance pins; taken on at ``c879da6`` with the last repair on the extraction, whose Metal2 short failed ``routing``, and at ``bec40a6`` with the nets across its buffers routed again (5 buffers, 31 nets); SIGNOFF PASS, every project check passes; release 1.2
+     - clean ``make signoff`` of ``eb4b1eb`` (strip under the south banks blocked); first sign-off FAIL on one setup path and seven slew and capacitance pins; taken on at ``c879da6`` with the last repair on the extraction, whose Metal2 short failed ``routing``, and at ``bec40a6`` with the nets across its buffers routed again (5 buffers, 31 nets); SIGNOFF PASS, every project check passes; ``--release`` SIGNOFF PASS; release 1.2
      - +0.401
      - 0
      - +0.075

@@ -233,5 +233,23 @@ finishing and sign-off, which were stopped.
 Release
 -------
 
-``signoff run --release`` on this build, from a fresh checkout of ``8e8a630``
-(the commit that records the figures), has not ended at this commit.
+``signoff run signoff/shdsl_ec_chip.toml -D flow=<route_20's build> --release
+-j 8`` from a fresh checkout of ``8e8a630``, the commit that records the
+figures, while the project's CI ran beside it::
+
+   PASS  lock, design, size, structure, bench, placement, antenna, crossings,
+         coverage, equiv, parasitics, electrical, corners, slack, grid,
+         exceptions, constrained, clocks, sdc, macros, power, routing,
+         gatesim, ir, mutants, rtl, drc, lvs, goals, record
+   SIGNOFF PASS shdsl_ec_chip: 30 passed; not applicable: frozen, rebuilt,
+         levels, faults
+
+``record`` passed 17 of 17 items against ``runs/signoff.csv``. As at every
+release of over 10,000 cells the DRC left out the kit's extra rules; the plain
+sign-off above ran them. The other notes are those of release 1.0: 1,003
+bond pad markers inside black boxes not counted; LVS and DRC treat the AFE,
+SRAMs and pad cells as black boxes; equivalence compares with ``scan_en`` and
+``test_mode`` low, and one of 21,792 compare points rests on 20,000 random
+cycles; one control mutant survives. Release 1.2 is cut from this run: the
+views of ``route_20_manifest.tsv`` (commit ``bec40a6``), with the figures of
+``8e8a630``.

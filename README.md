@@ -22,8 +22,9 @@ The table gives release 1.2, the present sources. Its figures are from run
 synthesis in a fresh worktree with an empty build folder, whose repair after
 routing was then extended by the last repair stage and taken on in the same
 build, so that the files it read are those of commit `c879da6`. Its sign-off ended `SIGNOFF PASS` with every
-project check passing. `signoff run --release` on the same build has not
-been run to its end at this commit.
+project check passing, and `signoff run --release` on the same build, from a
+fresh checkout of commit `8e8a630`, ended `SIGNOFF PASS` with 30 groups,
+`record` among them.
 `runs/signoff.csv` holds the recorded figures.
 
 | Target | Specification | Measured | Run |
@@ -107,8 +108,9 @@ Release 1.2, the present sources, is signed off in run `route_20`
 (`runs/route_20.rst`): `SIGNOFF PASS` with 29 groups passed, and every
 project check passed on it: the clock report, the AFE pin report at every
 corner, power and IR drop, four-state, scan shift, floorplan and routed
-layers, AFE supply electromigration and the view check. No `--release` run
-of release 1.2 has ended yet.
+layers, AFE supply electromigration and the view check. `signoff run
+--release` on the same build, from a fresh checkout of `8e8a630`, ended
+`SIGNOFF PASS` with 30 groups passed.
 `signoff/pending` is empty, and no `tool:` row stands. Releases 1.0 and 1.1
 stay as they were signed off.
 
@@ -116,7 +118,7 @@ stay as they were signed off.
 |---|---|---|---|---|---|
 | 1.0 | `f546ae9` | `route_17`, rebuilt unchanged in `route_18` | `SIGNOFF PASS`, every project check passes | `SIGNOFF PASS` (route_17 and route_18) | `runs/route_17_manifest.tsv` |
 | 1.1 | `e69a73e` with the ECO's views | `route_18` | `SIGNOFF PASS` with the ECO's configuration, every project check passes | `SIGNOFF PASS` (route_18) | `runs/route_18_dc_read_manifest.tsv` |
-| 1.2 | `bec40a6` with route_20's views (figures recorded at `8e8a630`) | `route_20` | `SIGNOFF PASS`, every project check passes | not yet run to its end | `runs/route_20_manifest.tsv` |
+| 1.2 | `bec40a6` with route_20's views (figures recorded at `8e8a630`) | `route_20` | `SIGNOFF PASS`, every project check passes | `SIGNOFF PASS`, 30 groups with `record` (checkout of `8e8a630`) | `runs/route_20_manifest.tsv` |
 
 Release 1.0 and release 1.1 carried six faults of the canceler reset, the
 ticks in the clear, `STATUS.PASS` and the AFE behavioural model, which release
