@@ -10,8 +10,8 @@ macros come straight out to analog pads on the south side.
 These notes describe release 1.2, the views that ``make signoff`` writes from
 commit ``bec40a6``, signed off in run route_20 (``SIGNOFF PASS`` from the
 sign-off command, with and without ``--release``, and every project check
-passing). Figures marked route_20 are from that run. Section Changes from earlier releases lists what differs from
-releases 1.0 and 1.1.
+passing). Figures marked route_20 are from that run. Section Changes from
+earlier releases lists what differs from releases 1.0 and 1.1.
 
 Pad ring
 --------
