@@ -20,19 +20,20 @@ above their pads.
 The table gives release 1.2, the present sources. Its figures are from run
 `route_20` (recorded in `runs/route_20.rst`): a clean `make signoff` from
 synthesis in a fresh worktree with an empty build folder, whose repair after
-routing was then extended by the last repair stage and taken on in the same
-build, so that the files it read are those of commit `c879da6`. Its sign-off ended `SIGNOFF PASS` with every
-project check passing, and `signoff run --release` on the same build, from a
-fresh checkout of commit `8e8a630`, ended `SIGNOFF PASS` with 30 groups,
-`record` among them.
-`runs/signoff.csv` holds the recorded figures.
+routing was then extended by the last repair stage (commits `c879da6` and
+`bec40a6`) and taken on in the same build from the stage that changed, so
+that the files it read are those of commit `bec40a6`. Its sign-off ended
+`SIGNOFF PASS` with every project check passing, and `signoff run --release`
+on the same build, from a fresh checkout of commit `8e8a630`, ended `SIGNOFF
+PASS` with 30 groups, `record` among them. `runs/signoff.csv` holds the
+recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Symbol period (tick to ready) | at most 93 cycles | 91 cycles | bench `workload`, signoff `bench` |
 | Loop (last read to sign at every lane) | at most 10 cycles | 10 cycles | bench `workload`, signoff `bench` |
 | Residuals against the reference model | bit-exact | 2,000 ticks exact | bench `workload` |
-| Canceler reset with the line running | starts after the pass under way, every strobe a tick, no byte lost | `resets` and `cancel` pass at strobe spacings of 93 to 150 cycles; reset start at most 98 cycles after the decode (bound 102) | bench `resets,cancel` (stall figures of `d09fc48`, `doc/verification.rst`), signoff `bench` |
+| Canceler reset with the line running | starts after the pass under way, every strobe a tick, no byte lost | `resets` and `cancel` pass at strobe spacings of 93 to 150 cycles; reset start at most 98 cycles after the decode (bound 102) | bench `resets,cancel` (measured on `d09fc48`, `doc/verification.rst`), signoff `bench` |
 | Logic cells (estimate) | about 30,000 | 34,792 standard cells after synthesis (signoff `size` passes: 34,756 without buffers and ties, ceiling 90,000) | `route_20` |
 | Core and die | 52% starting utilization, die at most 6,760,000 um2 | core 1899.4 x 1897.6 um, die 2600 x 2600 um (6,760,000 um2, signoff `goals` passes); 55.5% of the core after placement (window 47 to 60%), 67.4% after routing, macros included | `route_20` |
 | Routed setup slack, every corner and mode | at least 0 | +0.401 ns at slow (a history window register), signoff `slack` | `route_20` |
