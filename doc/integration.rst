@@ -429,7 +429,9 @@ time, so it never holds a view of an earlier database.
        for one cycle 0.2 ns after the third rising edge of ``clk`` later than
        it, so the chip captures the strobe at the fourth. ``rx_sample`` then
        holds the sample of the line at the ``sample_clk`` edge, from the codes
-       that both AFEs had received before it.
+       that both AFEs had received before it. The line's echo and crosstalk
+       taps, offset and noise are settings of ``afe_channel_pkg``, zero unless
+       a testbench sets them, so by default ``rx_sample`` is 0.
      - Placement and simulation of the AFE
    * - ``afe/afe_pins_<corner>.rpt``
      - AFE pin report at each corner

@@ -8,35 +8,39 @@ package afe_channel_pkg;
   localparam int CROSS_TAPS = 64;
   localparam int IDLE_CODE = 16;
 
-  // Channel of each pair
-  longint echo_tap [2][ECHO_TAPS];
-  longint cross_tap [2][CROSS_TAPS];
-  int shift;
-  int dc [2];
-  int offset [2];
+  // Channel of each pair. Every setting below starts at the value that
+  // reset() gives it, so the model needs no call into this package: the
+  // line is silent, rx_sample is 0 and each rising edge of sample_clk
+  // converts.
+  longint echo_tap [2][ECHO_TAPS] = '{default: '{default: 0}};
+  longint cross_tap [2][CROSS_TAPS] = '{default: '{default: 0}};
+  int shift = 0;
+  int dc [2] = '{default: 0};
+  int offset [2] = '{default: 0};
   int noise [2][$];
 
   // Converter timebase inside the models, for runs that leave sample_clk low
-  bit conv_on;
-  longint conv_start_ps;
-  longint conv_period_ps;
-  int conv_limit;
-  int conv_epoch;
+  bit conv_on = 0;
+  longint conv_start_ps = 0;
+  longint conv_period_ps = 0;
+  int conv_limit = -1;
+  int conv_epoch = 0;
 
   // Converter clock that the bench top drives on sample_clk
-  bit sample_clk_on;
-  longint sample_clk_start_ps;
-  longint sample_clk_period_ps;
-  int sample_clk_limit;
-  int sample_clk_epoch;
+  bit sample_clk_on = 0;
+  longint sample_clk_start_ps = 0;
+  longint sample_clk_period_ps = 0;
+  int sample_clk_limit = -1;
+  int sample_clk_epoch = 0;
 
-  // Early strobe hook: the strobe after strobe number early_after comes early_gap cycles after it
-  int early_after;
-  int early_gap;
+  // Early strobe hook: the strobe after strobe number early_after comes
+  // early_gap cycles after it; -1 for none
+  int early_after = -1;
+  int early_gap = 0;
 
   // Instance registry and model resets
-  int afe_count;
-  int reset_count;
+  int afe_count = 0;
+  int reset_count = 0;
   string afe_name [2];
 
   // Codes received at tx_strobe
