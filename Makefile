@@ -221,6 +221,10 @@ unit-tests:
 fourstate:
 	bash tests/fourstate/run.sh
 
+# The AFE model in a simulation that drives only the chip's pins
+afe-model:
+	bash tests/afe_model/run.sh
+
 # Sign-off of the sources: lock, design, bench, mutants and coverage
 function:
 	signoff run signoff/shdsl_ec_chip.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/signoff_function
@@ -234,4 +238,4 @@ afe-em:
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/3_place.odb
 
 # Continuous integration
-ci: model-tests view-checks unit-tests fourstate function place check-floorplan scan-shift afe-em early
+ci: model-tests view-checks unit-tests fourstate afe-model function place check-floorplan scan-shift afe-em early

@@ -198,6 +198,8 @@ Own checks
      - A few passes of the canceler core against a small model, with the pass timing counts
    * - ``tests/fourstate/run.sh``
      - In Icarus, from all-X state, no control output is unknown from the middle of the 200 ns reset on, and an ID read returns known bytes; also on a netlist with ``--netlist``
+   * - ``tests/afe_model/run.sh``
+     - The chip on the RTL with the AFE behavioural model, driven only at its pins and calling nothing in ``afe_channel_pkg``: after the reset and the clear, ten ``SYMBOLS`` packets and 20 periods of ``sample_clk`` at 702.2 ns must give, at each AFE, 20 strobes 0.2 ns after the third rising ``clk`` edge later than each ``sample_clk`` edge, one cycle long with ``rx_sample`` 0, and 20 ``RESIDUAL`` packets in sequence (ten with symbols, ten idle), ``STATUS`` empty and ten underruns; once from zeroed and once from random variables. ``--model DIR`` runs it on another copy of the model, such as the ``afe/`` folder of the hand-off views
    * - ``scripts/check_floorplan.py``
      - Outline, utilization of the placed design, pad order and sides, macro orientation, AFE halo and blockages, core ring, supply connections, routing layers and scan flops. With ``--pending signoff/pending`` a failing check whose row is listed there is reported as open, and a listed check that passes fails
    * - ``scripts/clock_report.tcl``

@@ -1,0 +1,30 @@
+// Digital pad cells of the chip for Verilator: the pad pin takes the
+// direction of the cell's function, since Verilator refuses an input
+// driven through an inout port. Supply pads have no function.
+
+module sg13g2_IOPadIn (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss,
+                       input wire pad, output wire p2c);
+  assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut4mA (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss,
+                           output wire pad, input wire c2p);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadOut16mA (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss,
+                            output wire pad, input wire c2p);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadVdd (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadVss (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadIOVdd (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadIOVss (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule

@@ -67,7 +67,7 @@ make ci
 ```
 
 It runs the reference-model tests, the AFE view checks, the unit tests, the
-four-state reset check, `signoff run --only lock,design,bench,mutants,coverage`,
+four-state reset check, the AFE model test, `signoff run --only lock,design,bench,mutants,coverage`,
 the flow through placement, the floorplan and scan-chain check, the scan shift
 simulation of the placed netlist, the AFE supply electromigration check and
 `signoff run --early` on the placed database.
