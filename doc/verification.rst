@@ -85,8 +85,9 @@ prints ``FIGURE symbol_cycles`` and ``FIGURE loop_cycles`` from the chip's own
      - 99.76% and 99.48%
 
 The figures are from ``signoff run --only lock,design,bench,mutants,coverage``
-on commit ``d09fc48``. The whole sign-off of run route_20, on the same sources,
-gave the same figures. One control mutant survives: the write-back-done flag of the pass sequencer stuck
+on commit ``d09fc48``. The whole sign-offs of runs route_20 and route_21 gave
+the same figures, and so did ``make function`` on commit ``d0f7601``, whose
+AFE model declares its settings at their reset values. One control mutant survives: the write-back-done flag of the pass sequencer stuck
 at 1. Pair 1's sign always reaches the lanes six cycles after the last
 write-back, so the flag never decides when the pass ends, and no run can see it.
 

@@ -319,3 +319,12 @@ threads).
      - 0 router violations; signoff ``drc`` passes with the extra rules
      - 903,945 (signoff ``cell_area_um2``)
      - ``route_20.rst``
+   * - route_21
+     - clean ``make signoff`` of ``a300899`` (release 1.2's flow, AFE model mended), from one commit with nothing taken on: the same layout as route_20 (GDS equal but for dates); SIGNOFF PASS, every project check passes; ``--release`` SIGNOFF PASS; release 1.3
+     - +0.401
+     - 0
+     - +0.075
+     - 0
+     - 0 router violations; signoff ``drc`` passes with the extra rules
+     - 903,945 (signoff ``cell_area_um2``)
+     - ``route_21.rst``
