@@ -17,6 +17,11 @@ set tm1_spacing 1.64
 set tm2_spacing 2.0
 # TopMetal2 keeps the wide-line spacing from the 5 um ring.
 set tm2_ring_spacing 5.0
+# The analog pad's layout has a row of Via2 cuts 0.05 um inside its core-side
+# edge, which its LEF does not show. The stack's Via2 array starts this far
+# above the edge, so that its cuts stand at least the array spacing of
+# 0.29 um from the pad's (0.40 um).
+set via2_pad_clearance 0.3
 # Core ring below the core edge: offset, two widths and the gap, as in pdn.tcl
 set ring_depth [expr {4.5 + 5.0 + 2.0 + 5.0}]
 
@@ -215,7 +220,11 @@ foreach stack $stacks {
   lassign $stack net_name box
   set counts {}
   foreach cut {Via2 Via3 Via4 TopVia1} {
-    lappend counts "$cut [place_array [dict get $swires $net_name] $net_name $box $cut]"
+    set cut_box $box
+    if {$cut eq "Via2"} {
+      lset cut_box 1 [expr {[lindex $box 1] + [to_dbu $via2_pad_clearance]}]
+    }
+    lappend counts "$cut [place_array [dict get $swires $net_name] $net_name $cut_box $cut]"
   }
   puts "AFE supply $net_name stack at x [expr {[lindex $box 0] / double($dbu)}]: [join $counts {, }] cuts"
 }
