@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) AFE_VIEWS=$(abspath $(AFE_VIEWS)) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views views-only check-views signoff signoff-checks platform
+.PHONY: synth floorplan place cells check-floorplan early image clean-flow cts grt route eco finish views views-only check-views signoff signoff-checks platform pad-edge-drc pad-edge-drc-test pad-edge-drc-placed
 
 platform: $(PLATFORM_COPY)/setRC.tcl
 
@@ -181,6 +181,7 @@ signoff-checks:
 	python3 scripts/check_floorplan.py --config flow/config.mk --pads flow/pads.tcl --odb $(RESULTS)/3_place.odb --stitched --pending signoff/pending \
 		--routed $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/pad_edge_drc.py --gds $(RESULTS)/6_final.gds --out $(CHECKS)/pad_edge_drc --threads $(NUM_CORES) || status=1; \
 	python3 tests/views/check_views.py --views $(VIEWS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF FAILED"; fi; \
 	exit $$status
@@ -237,5 +238,27 @@ scan-shift:
 afe-em:
 	python3 scripts/check_afe_em.py --odb $(RESULTS)/3_place.odb
 
+# The kit's decks on small pad layouts: the pad edge check must fail a Via2
+# array at an analog pad's edge and pass one drawn as the flow draws it
+pad-edge-drc-test:
+	bash tests/pad_edge_drc/run.sh
+
+# The kit's main and extra decks along the pad ring's inner edge of the chip,
+# where the sign-off command reads no cut inside a pad
+pad-edge-drc:
+	python3 scripts/pad_edge_drc.py --gds $(RESULTS)/6_final.gds --out $(CHECKS)/pad_edge_drc --threads $(NUM_CORES)
+
+# The same check on the placed chip, which holds the pads, the core ring and
+# the AFE wiring: its DEF merged with the cells' layouts as the flow merges
+# the final one
+pad-edge-drc-placed:
+	$(ORFS) do-klayout_tech do-klayout
+	ODB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def openroad -exit -no_init -no_splash scripts/write_def.tcl
+	cd $(RESULTS) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=shdsl_ec_chip -rd in_def=3_place.def \
+		-rd in_files="$$($(ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')" \
+		-rd seal_file="" -rd out_file=$(RESULTS)/3_place.gds -rd tech_file=$(abspath $(FLOW_BUILD))/objects/ihp-sg13g2/shdsl_ec_chip/base/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+	python3 scripts/pad_edge_drc.py --gds $(RESULTS)/3_place.gds --out $(abspath $(FLOW_BUILD))/pad_edge_drc_placed --threads $(NUM_CORES)
+
 # Continuous integration
-ci: model-tests view-checks unit-tests fourstate afe-model function place check-floorplan scan-shift afe-em early
+ci: model-tests view-checks unit-tests fourstate afe-model pad-edge-drc-test function place check-floorplan pad-edge-drc-placed scan-shift afe-em early

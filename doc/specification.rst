@@ -433,7 +433,11 @@ The AFE supplies are separate nets. ``AVDD12``, ``AVDD33`` and ``AVSS`` each joi
 both AFEs and their pads, on TopMetal1 and TopMetal2. Each AFE draws 15 mA from
 ``AVDD12`` and 24 mA from ``AVDD33`` and returns 39 mA on ``AVSS``. The analog
 pad's core-side pin is Metal2 only (24.8 um wide), so each AFE supply pad gets a
-via array across the full width of its pin from Metal2 to TopMetal1. On the
+via array across the full width of its pin from Metal2 to TopMetal1. The pad's
+layout holds a row of Via2 cuts 0.05 um inside its core-side edge, which its
+LEF does not show, so the stack's Via2 array starts 0.3 um above that edge and
+its cuts stand 0.40 um from the pad's, beyond the kit's array spacing of
+0.29 um (V2.b1). On the
 south side the core ring runs on TopMetal2 only, so each feed crosses under it
 on TopMetal1 and lands on its AFE pin, and the ring stays whole. The feeds share
 the 13.4 um between the pad tops and the ring in proportion to their currents:

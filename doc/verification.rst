@@ -217,6 +217,10 @@ Own checks
      - Power at 0.2 activity and static IR drop from the core supply pads at the typical corner, beside the sign-off's own power and IR checks
    * - ``scripts/check_afe_em.py``
      - DC electromigration of every wire and cut of the AFE supply nets at the stated currents
+   * - ``scripts/pad_edge_drc.py``
+     - The kit's main deck and extra rules (its ``run_drc.py``, density left out) on a band along the pad ring's inner edge on each side, cut out of the GDS from 20 um inside the pads to 30 um beyond them, where the sign-off command reads no cut inside a pad. A marker within 2 um of its band's cut edge in every placement is listed and not judged; any other fails. ``make signoff`` runs it on the final GDS and ``make ci`` on the placed chip (``make pad-edge-drc-placed``)
+   * - ``tests/pad_edge_drc/run.sh``
+     - The pad edge check on a small layout of four analog pads: a Via2 array that starts at the pad's edge, 0.10 um from the pad's own cuts, must fail with V2.b and V2.b1 markers, and the array 0.3 um above the edge, as the flow draws it, must pass
 
 Each of these was seen to fail on a deliberately broken input, as its record or
 commit message says.
