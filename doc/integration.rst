@@ -7,11 +7,13 @@ pads, 18 on each side, inside the kit's seal ring. Every pad carries a
 pads, and the line, reference, sample clock and supply pins of the two AFE hard
 macros come straight out to analog pads on the south side.
 
-These notes describe release 1.3, the views that ``make signoff`` writes from
-commit ``a300899``, signed off in run route_21 (``SIGNOFF PASS`` from the
-sign-off command, with and without ``--release``, and every project check
-passing). Figures marked route_21 are from that run. Section Changes from
-earlier releases lists what differs from releases 1.0 to 1.2.
+These notes describe release 1.4, the views that ``make signoff`` writes from
+commit ``ac86ad8``, signed off in run route_22 (a clean ``make signoff`` of
+``6acfb57``, whose flow ``ac86ad8`` keeps: ``SIGNOFF PASS`` from the sign-off
+command, with and without ``--release``, and every project check passing,
+the pad edge check of ``ac86ad8`` included). Figures marked route_22 are from
+that run. Section Changes from earlier releases lists what differs from
+releases 1.0 to 1.3.
 
 Pad ring
 --------
@@ -144,7 +146,7 @@ and the core grid. The voltages of each corner are given under Corners below.
 ==========  ====  ===============  ==================================
 Net         Pads  Current per AFE  Current in all
 ==========  ====  ===============  ==================================
-``VDD``     6                      112 mA without the pads (route_21)
+``VDD``     6                      112 mA without the pads (route_22)
 ``VSS``     6                      return of ``VDD``
 ``IOVDD``   4                      not reported
 ``IOVSS``   4                      return of ``IOVDD``
@@ -153,7 +155,7 @@ Net         Pads  Current per AFE  Current in all
 ``AVSS``    3     39 mA (return)   78 mA
 ==========  ====  ===============  ==================================
 
-The ``VDD`` current is taken from the project's power report of route_21 at the
+The ``VDD`` current is taken from the project's power report of route_22 at the
 typical corner, with 0.2 transitions a ``core_clk`` cycle on every net and input
 and both clocks at their constraint frequency. The report gives 198.2 mW in all,
 of which 134.7 mW is drawn by the core cells and macros (112 mA at 1.20 V) and
@@ -163,13 +165,13 @@ of which 134.7 mW is drawn by the core cells and macros (112 mA at 1.20 V) and
 activity of the bench's sustained workload, gives 275.7 mW, of which 149.8 mW
 is charged to the pad cells, most of it to the 18 analog pads through their
 unconnected 15 pF ``padres`` pin at the tool's default activity, and a static
-drop of 1.10% on ``VDD`` and 0.91% on ``VSS`` (route_21).
+drop of 1.10% on ``VDD`` and 0.91% on ``VSS`` (route_22).
 
 The AFE currents are requirements of the AFE. They are not in its Liberty, which
 has no leakage, so the power report leaves them out. The AFE supply wiring on
 the die is sized from this table (Specification, section Power). Its
 electromigration check puts the worst wire or cut at 53.1% of its DC limit, a
-TopVia1 cut of ``AVDD12`` (route_21). The limits are the technology LEF's, which hold for 105 C.
+TopVia1 cut of ``AVDD12`` (route_22). The limits are the technology LEF's, which hold for 105 C.
 
 Clocks and board timing
 -----------------------
@@ -199,7 +201,7 @@ Pins                                                                   Requireme
 ``host_out_data[7:0]``, ``host_out_valid``, ``host_out_sop``, ``irq``  Valid at most 12 ns after the edge into 10 pF, with no change before the edge
 =====================================================================  ===============================================
 
-The sign-off timing of route_21 meets these figures at the host pads, with
+The sign-off timing of route_22 meets these figures at the host pads, with
 2.624 ns of setup slack at the host output pads at the slow corner. Over the
 whole chip its worst setup slack is 0.401 ns at the slow corner and its worst
 hold slack 0.075 ns at the fast corner, in both modes, at a data pin of a
@@ -219,7 +221,7 @@ Every flop is a scan flop. After placement the flops are stitched into four
 chains in the order of their places, so the length and order of each chain
 change from one build to the next. Each build lists its chains in
 ``$(RESULTS)/scan_chains.tsv`` with the chain, position, instance, cell and clock
-of every stage, and patterns must be made from that list. The chains of route_21
+of every stage, and patterns must be made from that list. The chains of route_22
 are:
 
 =====  ================================  =====  ===========================================================
@@ -254,7 +256,7 @@ reaches every register at once and must stay high while you shift. The
 constraints of this mode time ``host_out_*`` and ``irq`` like ``scan_out``. The
 scan shift simulation (``tests/scan/run.sh``) follows this protocol with the host
 inputs held low and the analog pins left open, and it compares every chain
-against the chain list. It passed on the final netlist of route_21. The project
+against the chain list. It passed on the final netlist of route_22. The project
 times and simulates the shift only.
 
 AFE macro views
@@ -339,7 +341,7 @@ delay, so expect hold buffers on these 17 nets wherever the flop clock arrives
 later than the AFE clock pin.
 
 The AFE pin report (``scripts/afe_pin_report.tcl``) checks every AFE pin against
-these figures on the final layout. In route_21 all 94 checks passed at each
+these figures on the final layout. In route_22 all 94 checks passed at each
 corner, with these margins (ns):
 
 ===============  ================  ======================  ======================
@@ -358,7 +360,7 @@ The figures above are the AFE's requirements, not a characterization. The AFE
 has no earliest output time yet, so the views assume 0 ns until the AFE design
 gives a figure. Every hold check on ``rx_sample`` and ``rx_strobe`` rests on that
 assumption, and the tightest has 0.100 ns of slack at the fast corner
-(route_21). A later earliest time only adds hold slack.
+(route_22). A later earliest time only adds hold slack.
 
 Corners
 -------
@@ -446,7 +448,7 @@ Where ``<corner>`` stands, there is one file for each of ``slow_1p08V_125C``,
 their verdict, so that ``make check-views`` and the sign-off can judge them. The
 timing model has no derate on its input checks and keeps only the latest path of
 each output, so its slack at the host ports can exceed that of the netlist.
-The missing derate grows with the clock latency: on route_21 the model read
+The missing derate grows with the clock latency: on route_22 the model read
 0.208 ns optimistic at the slow corner, 0.133 ns at typical and 0.090 ns at
 fast, each at ``host_in_data[6]``. ``make check-views`` allows a difference of
 0.25 ns. Add that margin where you time the chip's ports with the model.
@@ -459,8 +461,9 @@ is joined to that net through the pad cell, as for every other pad.
 To rebuild the views from a clean checkout, set ``PDK_ROOT`` and ``FLOW_HOME``
 and run ``make signoff``. It clears the flow's results, runs the flow from
 synthesis to the finished GDS, writes the views, and then runs the sign-off
-command and every project check, the view check included. In route_21 its
-stages took 2 h 58 min on eight threads in all. The other targets are:
+command and every project check, the view check included. In route_22 its
+stages took 2 h 14 min on eight threads in all, and the pad edge check, which
+its commit did not yet run, 2 min 31 s on four threads. The other targets are:
 
 - ``make views`` runs whatever flow stages are missing and writes the views.
 - ``make views-only`` writes the views of a finished build without its flow
@@ -507,10 +510,28 @@ The views of route_21 (release 1.3) were compared in the same way with those
 of route_20 (release 1.2), whose sources differ only in the AFE model and
 whose last repair stage was added while it ran. The Liberty files are equal
 byte for byte as well; ``afe/afe_channel_pkg.sv`` is the one file that
-differs in content.
+differs in content. The views of route_22 (release 1.4) were held to
+route_21's manifest only, since route_21's files were not at hand: the
+netlists, the LEF, both SDC files and the AFE views have route_21's
+checksums, the Liberty files and every SPEF have route_21's sizes, and the
+GDS is 9,984 bytes smaller.
 
 Changes from earlier releases
 -----------------------------
+
+Release 1.4 mends the AFE supply stacks. The analog pad's layout holds a row
+of Via2 cuts 0.05 um inside its core-side edge, which its LEF does not show.
+Each stack's Via2 array now starts 0.3 um above that edge, 0.40 um from those
+cuts. In releases 1.0 to 1.3 it started 0.05 um above the edge, 0.10 um from
+them, which breaks the kit's V2.b (0.22 um) and V2.b1 (0.29 um in an array)
+at each of the seven AFE supply pads (``u_pad_avdd12_*``, ``u_pad_avdd33_*``,
+``u_pad_avss_*``). The sign-off command reads no cut inside a pad, so it did
+not show them; the project's pad edge check (``scripts/pad_edge_drc.py``)
+runs the kit's decks along the pad ring's inner edge and does. Each stack has
+one row of Via2 cuts fewer. Nothing else in the sources changed: release 1.4's
+netlists, LEF and SDC are release 1.3's byte for byte, its SPEF files and
+Liberty models have release 1.3's sizes, and every figure of these notes is
+the same.
 
 Release 1.3 has the layout of release 1.2: its GDS, netlists, LEF, Liberty
 models, SDC and SPEF are those of route_20 but for dates and paths. Its AFE
@@ -545,6 +566,7 @@ Release 1.2 is a new layout of the sources with these changes against release
 - The AFE behavioural model converts at each rising edge of ``sample_clk``.
 
 Pins, pads, packets, the other registers and the AFE interface are unchanged.
-Release 1.2's layout is new, and release 1.3 keeps it, so the scan chains, the
-clock tree and every figure of these notes are route_21's, and route_20's as
-well.
+Release 1.2's layout is new. Release 1.3 keeps it, and release 1.4 keeps its
+netlists and, as far as its views show, its routing, so the scan chains, the
+clock tree and every figure of these notes are route_22's, and route_21's and
+route_20's as well.

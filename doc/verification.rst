@@ -85,8 +85,8 @@ prints ``FIGURE symbol_cycles`` and ``FIGURE loop_cycles`` from the chip's own
      - 99.76% and 99.48%
 
 The figures are from ``signoff run --only lock,design,bench,mutants,coverage``
-on commit ``d09fc48``. The whole sign-offs of runs route_20 and route_21 gave
-the same figures, and so did ``make function`` on commit ``d0f7601``, whose
+on commit ``d09fc48``. The whole sign-offs of runs route_20, route_21 and
+route_22 gave the same figures, and so did ``make function`` on commit ``d0f7601``, whose
 AFE model declares its settings at their reset values. One control mutant survives: the write-back-done flag of the pass sequencer stuck
 at 1. Pair 1's sign always reaches the lanes six cycles after the last
 write-back, so the flag never decides when the pass ends, and no run can see it.

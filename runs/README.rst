@@ -328,3 +328,12 @@ threads).
      - 0 router violations; signoff ``drc`` passes with the extra rules
      - 903,945 (signoff ``cell_area_um2``)
      - ``route_21.rst``
+   * - route_22
+     - clean ``make signoff`` of ``6acfb57`` (release 1.3's flow with each AFE supply stack's Via2 array 0.3 um above its pad's edge), from one commit with nothing taken on: the netlists, LEF and SDC of route_21; SIGNOFF PASS, every project check passes; the pad edge check of ``ac86ad8`` passes (0 markers judged); ``--release`` SIGNOFF PASS; release 1.4
+     - +0.401
+     - 0
+     - +0.075
+     - 0
+     - 0 router violations; signoff ``drc`` passes with the extra rules; the kit's main deck and extra rules along the pad ring's inner edge: 0 markers judged
+     - 903,945 (signoff ``cell_area_um2``)
+     - ``route_22.rst``
