@@ -90,10 +90,18 @@ hold for route_22 as far as these figures go.
 
 The pad edge check on the final GDS, from the checkout of ``ac86ad8``
 (``route_22_pad_edge_drc.txt``): four bands along the pad ring's inner edge,
-the main deck and extra rules on each, 0 markers judged and 501 within 2 um of
+the main deck and extra rules on each, 0 markers judged and 707 within 2 um of
 a band's cut edge, listed (clipped shapes: the corner cells' acute angles,
 wires, fill and vias cut at the band edge); the four bands ran side by side in
-2 min 31 s.
+2 min 31 s. On the placed chip the same check lists 501 such markers.
+
+``make signoff-checks`` of ``a48dbab`` (the first commit to carry this
+record) on route_22's build, from a fresh checkout, with the sign-off's
+output in a folder of its own: ``SIGNOFF PASS`` with 30 groups (``record``
+among them, against ``runs/signoff.csv``), and every project check passing,
+the pad edge check of the final GDS included (0 markers judged, the same 707
+listed) and the view check 126 of 126; 55 min on eight threads, beside
+``make ci`` of ``a48dbab`` for its first 28 minutes.
 
 Run time, from the log and the files of the build, on eight threads:
 synthesis to the first detailed route 39 min, the routed repair 23 min, the

@@ -54,7 +54,7 @@ both runs.
 | Static IR drop | 3% per core rail | 1.10% VDD, 0.91% VSS (signoff `ir`, workload activity) | `route_22` |
 | Power | reported | 275.7 mW at typical on the workload run (signoff `power`), of which 149.8 mW is charged to the pad cells, most of it to the 18 analog pads through their unconnected 15 pF `padres` pin at the tool's default activity | `route_22` |
 | AFE supply electromigration | within DC limits | worst element 53.1% of its limit (a TopVia1 cut of AVDD12) | `route_22` |
-| Metal density and design rules | 35% of the die, 25% in every 800 um window; the kit's deck | signoff `drc` passes: 863 rules of the main and extra decks and density, 0 markers; along the pad ring's inner edge, where the sign-off command reads no cut inside a pad, the kit's main deck and extra rules give 0 markers beyond the bands' cut edges (`scripts/pad_edge_drc.py`, 501 markers at those edges, listed) | `route_22` |
+| Metal density and design rules | 35% of the die, 25% in every 800 um window; the kit's deck | signoff `drc` passes: 863 rules of the main and extra decks and density, 0 markers; along the pad ring's inner edge, where the sign-off command reads no cut inside a pad, the kit's main deck and extra rules give 0 markers beyond the bands' cut edges (`scripts/pad_edge_drc.py`, 707 markers at those edges, listed) | `route_22` |
 | Signal routing layers | Metal1 to Metal5 | none above Metal5 outside the pads (`scripts/check_floorplan.py --routed`) | `route_22` |
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | signoff `mutants`, `route_22` |
 | Coverage | 90% of lines and branches | 99.76% and 99.48% | signoff `coverage`, `route_22` |
@@ -125,7 +125,9 @@ four-state, scan shift, floorplan and routed layers, AFE supply
 electromigration and the view check. The pad edge check of `ac86ad8`
 passed on its GDS, and `signoff run --release` on the same build, from a
 fresh checkout of `ac86ad8`, ended `SIGNOFF PASS` with 30 groups passed.
-Later commits change only documents and records. `signoff/pending` is
+`make signoff-checks` of `a48dbab` on the same build, the pad edge check
+among its checks, passed too (`SIGNOFF PASS`, 30 groups, every project
+check). Commits after `ac86ad8` change only documents and records. `signoff/pending` is
 empty, and no `tool:` row stands. Releases 1.0 to 1.3 stay as they were
 signed off. Their flow draws the AFE supply stacks as release 1.3's does,
 0.10 um from the analog pads' own Via2 row, which breaks the kit's V2.b and
